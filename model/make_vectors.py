@@ -1,0 +1,610 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# make_vectors.py
+# Vector and policy files for the testbench
+# -----------------------------------------------------------------------------
+"""Write tests/cases/NAME.vec and NAME.pol from the reference model.
+
+usage:
+    python3 model/make_vectors.py [--out tests/cases] [NAME ...]
+
+Without a NAME every case is written. The files are deterministic, so a rerun
+reproduces them exactly.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from aqm_reference import (  # noqa: E402
+    DEFAULT_POLICY, DROP, FUNCTIONS, MASK32, PASS, ReferenceModel, after, encode_policy, make_event,
+)
+
+GENERATOR = "model/make_vectors.py"
+TWO_AND_A_HALF_SECONDS = 2_500_000_000
+FOUR_POINT_THREE_SECONDS = 4_300_000_000
+
+
+def queue_of(function, index):
+    return (function << 4) | index
+
+
+# -----------------------------------------------------------------------------
+# Trace builder
+# -----------------------------------------------------------------------------
+class Trace:
+    """Events in acceptance order, with the verdict of the model for each."""
+
+    def __init__(self, name, policy_words, seed, start_now=0x100):
+        self.name = name
+        self.policy_words = policy_words
+        self.model = ReferenceModel(policy_words)
+        self.random = random.Random(seed)
+        self.now = start_now
+        self.last_now = start_now
+        self.rows = []
+        self.tags = {}
+        self.shadows = {}
+
+    def step(self):
+        self.now = self.last_now + self.random.choice((2, 2, 3))
+
+    def jump_to(self, time):
+        if time < self.last_now:
+            raise ValueError(f"{self.name}: time {time} is behind the previous event at {self.last_now}")
+        self.now = time
+
+    def jump_by(self, nanoseconds):
+        """Place the next event this long after the previous one."""
+        self.now = self.last_now + nanoseconds
+
+    def send(self, queue, sojourn, length=None):
+        """Present one event at the current time, then advance by one event gap."""
+        if self.now > MASK32:
+            raise ValueError(f"{self.name}: time base passed 2^32")
+        tag = self.tags.get(queue, 0)
+        self.tags[queue] = (tag + 1) & 0x3F
+        if length is None:
+            length = self.random.randint(64, 9600)
+        timestamp = (self.now - sojourn) & MASK32
+        event = make_event(queue, tag, length, timestamp)
+        verdict = self.model.process(self.now, event)
+        if queue in self.shadows:
+            self.shadows[queue].process(self.now, event)
+        self.rows.append((self.now, event, verdict))
+        self.last_now = self.now
+        self.step()
+        return verdict
+
+    def context(self, queue):
+        if queue in self.shadows:
+            return self.shadows[queue].context(queue)
+        return self.model.context(queue)
+
+    def shadow(self, queue):
+        """Schedule a law-disabled queue from a copy of the law that is enabled."""
+        function = (queue >> 4) & 0xFF
+        words = list(self.model.policy)
+        words[function] |= 1 << 33
+        self.shadows[queue] = ReferenceModel(words)
+
+    def burst(self, queue, sojourn, events):
+        return [self.send(queue, sojourn) for _ in range(events)]
+
+    # Common law steps
+    def enter_dropping(self, queue, sojourn):
+        """Set first_above, then present the event that enters dropping at first_above."""
+        self.send(queue, sojourn)
+        self.jump_to(self.unwrapped(self.context(queue).first_above))
+        verdict = self.send(queue, sojourn)
+        if verdict == PASS and self.policy_enabled(queue):
+            raise ValueError(f"{self.name}: queue 0x{queue:03x} did not enter dropping")
+        return verdict
+
+    def next_drop(self, queue, sojourn, early=0):
+        self.jump_to(self.unwrapped(self.context(queue).drop_next) - early)
+        return self.send(queue, sojourn)
+
+    def leave_dropping(self, queue, target):
+        return self.send(queue, target - 1 if target > 0 else -1)
+
+    def unwrapped(self, stored_time):
+        """Absolute time of a stored 32-bit time that lies at or ahead of the previous event."""
+        return self.last_now + ((stored_time - self.last_now) & MASK32)
+
+    def policy_enabled(self, queue):
+        return (self.model.policy[(queue >> 4) & 0xFF] >> 33) & 1
+
+    # Output
+    def mix(self):
+        counts = [0, 0, 0]
+        for _now, _event, verdict in self.rows:
+            counts[verdict] += 1
+        return counts
+
+    def write(self, directory):
+        previous = 0
+        for now, _event, _verdict in self.rows:
+            if now < previous:
+                raise ValueError(f"{self.name}: now decreases at {now}")
+            previous = now
+
+        with open(os.path.join(directory, self.name + ".vec"), "w") as handle:
+            handle.write(f"// {self.name}.vec, generated by {GENERATOR}\n")
+            handle.write(f"{len(self.rows):032x}\n")
+            for now, event, verdict in self.rows:
+                handle.write(f"{now:08x}{event:016x}{verdict:08x}\n")
+
+        with open(os.path.join(directory, self.name + ".pol"), "w") as handle:
+            handle.write(f"// {self.name}.pol, generated by {GENERATOR}\n")
+            for word in self.policy_words:
+                handle.write(f"{word:09x}\n")
+
+
+def default_policies():
+    return [DEFAULT_POLICY] * FUNCTIONS
+
+
+# -----------------------------------------------------------------------------
+# law_corners and time_jump
+# -----------------------------------------------------------------------------
+F_DEFAULT = 0x00
+F_FAST = 0x01
+F_ECN = 0x02
+F_OFF = 0x03
+F_CLAMP = 0x04
+F_ZERO_TARGET = 0x05
+F_LONG = 0x06
+F_HIGH_TARGET = 0x07
+F_CEILING = 0x08
+F_JUMP = 0x09
+F_STALE = 0x0A
+F_RECENT = 0x0B
+
+
+def corner_policies():
+    words = default_policies()
+    words[F_FAST] = encode_policy(1000, 128, 0, 1)
+    words[F_ECN] = encode_policy(1000, 128, 1, 1)
+    words[F_OFF] = encode_policy(1000, 128, 0, 0)
+    words[F_CLAMP] = encode_policy(1000, 16, 0, 1)
+    words[F_ZERO_TARGET] = encode_policy(0, 128, 0, 1)
+    words[F_LONG] = encode_policy(2000, 65535, 0, 1)
+    words[F_HIGH_TARGET] = encode_policy(65535, 200, 0, 1)
+    words[F_CEILING] = encode_policy(100, 128, 0, 1)
+    words[F_JUMP] = encode_policy(1000, 128, 0, 1)
+    words[F_STALE] = encode_policy(1000, 3125, 0, 1)
+    words[F_RECENT] = encode_policy(1000, 128, 0, 1)
+    return words
+
+
+def dropping_cycle(trace, queue, target, sojourn):
+    below = target - 1 if target > 0 else -1
+
+    def at_first_above(offset=0):
+        trace.jump_to(trace.unwrapped(trace.context(queue).first_above) + offset)
+
+    def at_drop_next(offset=0):
+        trace.jump_to(trace.unwrapped(trace.context(queue).drop_next) + offset)
+
+    # enter and drop twice more
+    trace.send(queue, sojourn)
+    at_first_above(-1)
+    trace.send(queue, sojourn)
+    at_first_above()
+    trace.burst(queue, sojourn, 6)
+    at_drop_next(-1)
+    trace.send(queue, sojourn)
+    at_drop_next()
+    trace.burst(queue, sojourn, 4)
+    at_drop_next()
+    trace.burst(queue, sojourn, 4)
+
+    # leave, then re-enter within 16 intervals with delta 2
+    trace.send(queue, below)
+    trace.burst(queue, sojourn, 3)
+    at_first_above()
+    trace.burst(queue, sojourn, 4)
+    at_drop_next()
+    trace.send(queue, sojourn)
+
+    # leave with no increment, re-enter with count 1
+    trace.send(queue, below)
+    trace.send(queue, sojourn)
+    at_first_above()
+    trace.burst(queue, sojourn, 4)
+    at_drop_next()
+    trace.send(queue, sojourn)
+    trace.send(queue, below)
+
+
+def law_segment(trace):
+    # default policy
+    trace.enter_dropping(queue_of(F_DEFAULT, 0), 6000)
+    trace.burst(queue_of(F_DEFAULT, 0), 6000, 4)
+    trace.next_drop(queue_of(F_DEFAULT, 0), 6000)
+
+    # entering, leaving and re-entering dropping
+    trace.shadow(queue_of(F_OFF, 0))
+    for function in (F_FAST, F_ECN, F_OFF, F_CLAMP):
+        dropping_cycle(trace, queue_of(function, 0), 1000, 1500)
+    dropping_cycle(trace, queue_of(F_ZERO_TARGET, 0), 0, 0)
+    dropping_cycle(trace, queue_of(F_HIGH_TARGET, 0), 65535, 65535)
+
+    # sojourn boundaries
+    queue = queue_of(F_FAST, 1)
+    for sojourn in (1000, 999, 1000, -5, 0x7FFF_FFFF):
+        trace.send(queue, sojourn)
+    trace.jump_to(trace.unwrapped(trace.context(queue).first_above) - 1)
+    trace.send(queue, 0x7FFF_FFFF)
+    trace.jump_to(trace.unwrapped(trace.context(queue).first_above))
+    trace.send(queue, 0x7FFF_FFFF)
+    trace.send(queue, 0x8000_0000)
+    trace.send(queue, 1000)
+
+    # re-entry just inside, just outside and far beyond 16 intervals
+    for index, offset in enumerate((16 * 4096 - 1, 16 * 4096, 40 * 4096)):
+        queue = queue_of(F_RECENT, index)
+        trace.enter_dropping(queue, 1500)
+        trace.next_drop(queue, 1500)
+        trace.next_drop(queue, 1500)
+        drop_next = trace.unwrapped(trace.context(queue).drop_next)
+        trace.leave_dropping(queue, 1000)
+        trace.send(queue, 1500)
+        trace.jump_to(drop_next + offset)
+        trace.send(queue, 1500)
+        trace.burst(queue, 1500, 2)
+
+        # count 2 drops again after about 2.7 us, count 1 only after 4.1 us
+        trace.jump_by(3000)
+        trace.send(queue, 1500)
+
+    # largest interval, where first_above lies exactly I_MAX ahead
+    queue = queue_of(F_LONG, 0)
+    trace.send(queue, 2500)
+    trace.jump_to(trace.unwrapped(trace.context(queue).first_above) - 1)
+    trace.send(queue, 2500)
+    trace.jump_to(trace.unwrapped(trace.context(queue).first_above))
+    trace.send(queue, 2500)
+    trace.next_drop(queue, 2500, early=1)
+    trace.send(queue, 2500)
+
+
+def jump_segment(trace):
+    queue = queue_of(F_JUMP, 0)
+
+    # past the bound but short of the exact drop_next
+    trace.enter_dropping(queue, 1500)
+    trace.jump_by(20)
+    trace.send(queue, 1500)
+
+    # onto the exact drop_next straight after a drop
+    trace.next_drop(queue, 1500)
+    trace.next_drop(queue, 1500)
+    trace.jump_by(1_000_000)
+    trace.send(queue, 1500)
+    trace.send(queue, 1500)
+
+    # leave and come back above target while the increment is pending
+    trace.next_drop(queue, 1500)
+    trace.send(queue, 500)
+    trace.send(queue, 1500)
+    trace.jump_by(40)
+    trace.send(queue, 1500)
+    trace.burst(queue, 1500, 3)
+
+
+def stale_segment(trace):
+    stale_above = queue_of(F_STALE, 0)
+    stale_both = queue_of(F_STALE, 1)
+    stale_recent = queue_of(F_STALE, 2)
+    wrap_above = queue_of(F_STALE, 3)
+    dropping_fast = queue_of(F_FAST, 2)
+    dropping_wrap = queue_of(F_FAST, 3)
+    jump_source = queue_of(F_JUMP, 1)
+
+    # state before the 2.5 s idle period
+    trace.send(stale_above, 1500)
+    trace.send(stale_both, 1500)
+    trace.enter_dropping(stale_recent, 1500)
+    trace.next_drop(stale_recent, 1500)
+    trace.next_drop(stale_recent, 1500)
+    trace.leave_dropping(stale_recent, 1000)
+    trace.send(stale_recent, 1500)
+    trace.enter_dropping(dropping_fast, 1500)
+    trace.enter_dropping(jump_source, 1500)
+    trace.next_drop(jump_source, 1500)
+
+    # the same queue drops on both sides of the jump
+    trace.jump_by(TWO_AND_A_HALF_SECONDS)
+    trace.send(jump_source, 1500)
+    trace.send(jump_source, 1500)
+    trace.send(stale_above, 1500)
+    trace.send(dropping_fast, 1500)
+    trace.send(stale_recent, 1500)
+    trace.burst(stale_above, 1500, 3)
+
+    # state before the 4.3 s idle period, which the time base shows as 5.03 ms
+    trace.send(wrap_above, 1500)
+    trace.enter_dropping(dropping_wrap, 1500)
+    trace.jump_by(FOUR_POINT_THREE_SECONDS % (1 << 32))
+    trace.send(wrap_above, 1500)
+    trace.send(dropping_wrap, 1500)
+    trace.send(stale_both, 1500)
+    trace.burst(dropping_wrap, 1500, 3)
+
+
+def ceiling_segment(trace):
+    queue = queue_of(F_CEILING, 0)
+    sojourn = 500
+    trace.enter_dropping(queue, sojourn)
+    for drops in range(2, 65535 + 300):
+        context = trace.context(queue)
+        if context.count >= 65535 - 200 or drops % 4096 == 0:
+            # back-to-back events up to just short of drop_next
+            drop_next = trace.unwrapped(context.drop_next)
+            while trace.now + 3 < drop_next:
+                trace.send(queue, sojourn)
+            trace.jump_to(drop_next - 1)
+            trace.send(queue, sojourn)
+        if trace.next_drop(queue, sojourn) != DROP:
+            raise ValueError(f"ceiling: no drop at drop_next after {drops - 1} drops")
+    context = trace.context(queue)
+    if (context.count, context.rec_inv_sqrt) != (65535, 256):
+        raise ValueError(f"ceiling not reached: count {context.count} rec {context.rec_inv_sqrt}")
+
+
+def wrap_segment(trace):
+    dropping = queue_of(F_FAST, 4)
+    above = queue_of(F_FAST, 5)
+
+    trace.jump_to(0xFFFF_D800)
+    trace.enter_dropping(dropping, 1500)
+    trace.next_drop(dropping, 1500)
+
+    # first_above and drop_next beyond the wrap of the time base
+    trace.send(above, 1500)
+    trace.jump_to(0xFFFF_FFE0)
+    trace.burst(above, 1500, 4)
+    trace.next_drop(dropping, 1500)
+
+
+def case_law_corners():
+    trace = Trace("law_corners", corner_policies(), seed=1)
+    law_segment(trace)
+    jump_segment(trace)
+    stale_segment(trace)
+    ceiling_segment(trace)
+    wrap_segment(trace)
+    return trace
+
+
+def case_time_jump():
+    trace = Trace("time_jump", corner_policies(), seed=2)
+    jump_segment(trace)
+    stale_segment(trace)
+    wrap_segment(trace)
+    return trace
+
+
+# -----------------------------------------------------------------------------
+# same_queue
+# -----------------------------------------------------------------------------
+def case_same_queue():
+    function = 0x3A
+    queue = queue_of(function, 7)
+    target = 500
+    words = default_policies()
+    words[function] = encode_policy(target, 128, 0, 1)
+    trace = Trace("same_queue", words, seed=3)
+    pick = trace.random
+
+    trace.burst(queue, 800, 24)
+    trace.jump_to(trace.unwrapped(trace.context(queue).first_above) - 20)
+    for cycle in range(48):
+        # burst across the next drop
+        for _ in range(pick.randint(20, 40)):
+            trace.send(queue, pick.randint(target, 3000))
+
+        # a jump past the bound right after a drop
+        if cycle % 6 == 5:
+            trace.next_drop(queue, 900)
+            trace.jump_by(pick.randint(17, 60))
+            trace.burst(queue, 900, 6)
+
+        # leave and re-enter within 16 intervals
+        if cycle % 8 == 7:
+            trace.send(queue, target - 1)
+            for _ in range(pick.randint(4, 12)):
+                trace.send(queue, pick.randint(target, 3000))
+            start = trace.unwrapped(trace.context(queue).first_above)
+        else:
+            start = trace.unwrapped(trace.context(queue).drop_next)
+        trace.jump_to(max(trace.now, start - pick.randint(0, 30)))
+    return trace
+
+
+# -----------------------------------------------------------------------------
+# set_conflict
+# -----------------------------------------------------------------------------
+def case_set_conflict():
+    first_set = 0x35
+    second_set = 0xC2
+    words = default_policies()
+    for upper in range(16):
+        words[(upper << 4) | (first_set >> 4)] = encode_policy(300, 128, upper % 3 == 1, 1)
+        words[(upper << 4) | (second_set >> 4)] = encode_policy(300, 200, 0, upper != 5)
+    first_queues = [(upper << 8) | first_set for upper in range(16)]
+    second_queues = [(upper << 8) | second_set for upper in range(16)]
+    trace = Trace("set_conflict", words, seed=4)
+    pick = trace.random
+
+    def latest_ahead(queues, field):
+        times = [getattr(trace.context(queue), field) for queue in queues]
+        ahead = [trace.unwrapped(time) for time in times if after(time, trace.last_now)]
+        return max(ahead, default=trace.last_now + 4200)
+
+    # eight queues of one set, round robin
+    active = first_queues[:8]
+    for _ in range(3):
+        for queue in active:
+            trace.send(queue, 800)
+    trace.jump_to(latest_ahead(active, "first_above") + 5)
+
+    # every queue enters dropping while the set thrashes
+    for _ in range(4):
+        for queue in active:
+            trace.send(queue, 800)
+
+    # evict with the other queues of the set, then revisit at drop_next
+    evictors = first_queues[8:] + second_queues[:12]
+    for round_index in range(8):
+        for _ in range(40):
+            trace.send(pick.choice(evictors), pick.choice((100, 900, 1200)))
+        trace.jump_to(max(trace.now, latest_ahead(active, "drop_next")))
+        order = active[:]
+        pick.shuffle(order)
+        for queue in order:
+            repeats = 3 if pick.random() < 0.25 else 1
+            for _ in range(repeats):
+                trace.send(queue, 800 if round_index != 3 else pick.choice((100, 800)))
+
+    # random traffic over both sets, with idle gaps
+    everyone = first_queues + second_queues
+    for _ in range(2000):
+        trace.send(pick.choice(everyone), pick.choice((100, 600, 900, 2000)))
+        if pick.random() < 0.004:
+            trace.jump_by(pick.randint(2000, 9000))
+    return trace
+
+
+# -----------------------------------------------------------------------------
+# workload, bursts, credits
+# -----------------------------------------------------------------------------
+def random_policies(pick):
+    words = []
+    for _ in range(FUNCTIONS):
+        target = pick.choice((300, 500, 1000, 2000))
+        interval = pick.choice((128, 128, 160, 200, 256, 3125))
+        ecn = 1 if pick.random() < 0.25 else 0
+        law = 0 if pick.random() < 1 / 32 else 1
+        words.append(encode_policy(target, interval, ecn, law))
+    return words
+
+
+def hot_pool(pick):
+    pool = []
+    for cache_set in range(256):
+        for upper in pick.sample(range(16), 2):
+            pool.append((upper << 8) | cache_set)
+    return pool
+
+
+def sojourn_for(pick, congested, target):
+    if congested:
+        return pick.randint(target, target * 4) if pick.random() < 0.97 else pick.randint(0, target - 1)
+    return pick.randint(0, target - 1) if pick.random() < 0.9 else pick.randint(target, target * 2)
+
+
+def case_workload():
+    pick = random.Random(5)
+    words = random_policies(pick)
+    trace = Trace("workload", words, seed=6)
+    pool = hot_pool(pick)
+    busy = pick.sample(pool, 64)
+    pool_members = set(pool)
+    others = [queue for queue in range(4096) if queue not in pool_members]
+    congested = {queue: pick.random() < 0.4 for queue in range(4096)}
+    for queue in busy:
+        congested[queue] = True
+
+    def send(queue):
+        target = words[(queue >> 4) & 0xFF] & 0xFFFF
+        trace.send(queue, sojourn_for(pick, congested[queue], target))
+
+    # every pool queue once, so that the pool is cached
+    warm_up = pool[:]
+    pick.shuffle(warm_up)
+    for queue in warm_up:
+        send(queue)
+
+    # half of the pool traffic goes to 64 busy queues
+    for _ in range(6000):
+        if pick.random() < 1 / 8:
+            send(pick.choice(others))
+        elif pick.random() < 0.5:
+            send(pick.choice(busy))
+        else:
+            send(pick.choice(pool))
+    return trace
+
+
+def case_bursts():
+    pick = random.Random(7)
+    words = random_policies(pick)
+    trace = Trace("bursts", words, seed=8)
+
+    # five queues in each of 32 sets, so that a queue is often evicted between its bursts
+    queues = []
+    for cache_set in pick.sample(range(256), 32):
+        queues += [(upper << 8) | cache_set for upper in pick.sample(range(16), 5)]
+    congested = {queue: pick.random() < 0.6 for queue in queues}
+
+    while len(trace.rows) < 4000:
+        queue = pick.choice(queues)
+        target = words[(queue >> 4) & 0xFF] & 0xFFFF
+        for _ in range(8):
+            trace.send(queue, sojourn_for(pick, congested[queue], target))
+    return trace
+
+
+def case_credits():
+    words = default_policies()
+    function = 0x77
+    words[function] = encode_policy(200, 128, 0, 1)
+    trace = Trace("credits", words, seed=9)
+    uncached = [queue_of(function, index) for index in range(3)]
+
+    # more back-to-back events to one uncached queue than there are PEB entries
+    trace.burst(uncached[0], 400, 48)
+    trace.jump_to(trace.unwrapped(trace.context(uncached[0]).first_above))
+    trace.burst(uncached[0], 400, 48)
+    for queue in uncached[1:]:
+        trace.burst(queue, 400, 40)
+    return trace
+
+
+CASES = {
+    "law_corners": case_law_corners,
+    "time_jump": case_time_jump,
+    "same_queue": case_same_queue,
+    "set_conflict": case_set_conflict,
+    "workload": case_workload,
+    "bursts": case_bursts,
+    "credits": case_credits,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write vector and policy files")
+    parser.add_argument("--out", default="tests/cases", help="output directory")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in names:
+        if name not in CASES:
+            print(f"unknown case {name}; known: {' '.join(CASES)}")
+            return 2
+        trace = CASES[name]()
+        trace.write(arguments.out)
+        passed, marked, dropped = trace.mix()
+        print(f"{name:12s} {len(trace.rows):6d} events  pass {passed:6d}  mark {marked:5d}  drop {dropped:5d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
