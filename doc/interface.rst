@@ -169,7 +169,8 @@ The AHB-Lite slave accepts 32-bit, word-aligned accesses (hsize = 2). hburst,
 hprot and hmastlock are ignored. IDLE and BUSY transfers get an OKAY response
 with no wait state. Any other size, an unaligned or unmapped address, and a
 write to a read-only register get the two-cycle ERROR response. ID, STATUS and
-CONFIG are fabric-side registers that answer with no wait state. The others
+CONFIG are fabric-side registers that answer after exactly one wait state,
+because hrdata and hreadyout come from registers at the block's edge. The others
 are core-side registers, reached across the clock crossing, and hreadyout
 stays low until the core has answered. The registers are listed in the
 following table, with f the function (0 to 255).

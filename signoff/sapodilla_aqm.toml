@@ -3,4 +3,24 @@
 # Sign-off configuration of the sapodilla_aqm block
 # -----------------------------------------------------------------------------
 include = "signoff/sapodilla_aqm.limits.toml"
-design = "design.json"
+design  = "design.json"
+
+# =============================================================================
+# Corners
+# =============================================================================
+# Aged SS libraries, derived by the flow from the kit's SS views
+[[corner]]
+name = "SS_aged"
+lib  = ["build/flow/lib/asap7sc7p5t_*_SS_aged_*.lib"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"

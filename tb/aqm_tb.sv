@@ -1,0 +1,1652 @@
+// -----------------------------------------------------------------------------
+// aqm_tb.sv
+// Self-checking top-level testbench of sapodilla_aqm
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module aqm_tb;
+
+  import aqm_tb_law_pkg::*;
+  import aqm_tb_scoreboard_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [15:0] ADDRESS_ID          = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS      = 16'h0004;
+  localparam logic [15:0] ADDRESS_CONFIG      = 16'h0008;
+  localparam logic [15:0] ADDRESS_POLICY      = 16'h1000;
+  localparam logic [15:0] ADDRESS_COUNTER     = 16'h2000;
+  localparam logic [31:0] ID_VALUE            = 32'h41514D01;
+
+  localparam int RESPONSE_OKAY    = 0;
+  localparam int RESPONSE_ERROR   = 1;
+  localparam int RESPONSE_ABORTED = 2;
+
+  localparam int SWEEP_CYCLES = 256;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  realtime clk_period  = 1.176;
+  realtime hclk_period = 2.5;
+  logic    clk         = 1'b0;
+  logic    hclk        = 1'b0;
+  logic    rst_n       = 1'b0;
+  logic    hresetn     = 1'b0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The fabric clock starts with an odd offset so that its edges drift
+  // against the core clock.
+  initial begin
+    #0.37;
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block
+  // ---------------------------------------------------------------------------
+  logic         evt_valid = 1'b0;
+  logic         evt_ready;
+  logic [63:0]  evt_data  = '0;
+  logic         vrd_valid;
+  logic         vrd_ready = 1'b0;
+  logic [19:0]  vrd_data;
+  logic         cm_req_valid;
+  logic         cm_req_ready;
+  logic         cm_req_write;
+  logic [11:0]  cm_req_queue;
+  logic [127:0] cm_req_data;
+  logic         cm_rsp_valid;
+  logic         cm_rsp_ready;
+  logic [11:0]  cm_rsp_queue;
+  logic [127:0] cm_rsp_data;
+  logic [31:0]  time_ns   = '0;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic         hmastlock;
+  logic         hready;
+  logic [31:0]  hwdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic [7:0]   scan_out;
+
+  sapodilla_aqm dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .evt_data     (evt_data),
+    .vrd_valid    (vrd_valid),
+    .vrd_ready    (vrd_ready),
+    .vrd_data     (vrd_data),
+    .cm_req_valid (cm_req_valid),
+    .cm_req_ready (cm_req_ready),
+    .cm_req_write (cm_req_write),
+    .cm_req_queue (cm_req_queue),
+    .cm_req_data  (cm_req_data),
+    .cm_rsp_valid (cm_rsp_valid),
+    .cm_rsp_ready (cm_rsp_ready),
+    .cm_rsp_queue (cm_rsp_queue),
+    .cm_rsp_data  (cm_rsp_data),
+    .time_ns      (time_ns),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hmastlock    (hmastlock),
+    .hready       (hready),
+    .hwdata       (hwdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  aqm_tb_context_memory u_context_memory (
+    .clk          (clk),
+    .cm_req_valid (cm_req_valid),
+    .cm_req_ready (cm_req_ready),
+    .cm_req_write (cm_req_write),
+    .cm_req_queue (cm_req_queue),
+    .cm_req_data  (cm_req_data),
+    .cm_rsp_valid (cm_rsp_valid),
+    .cm_rsp_ready (cm_rsp_ready),
+    .cm_rsp_queue (cm_rsp_queue),
+    .cm_rsp_data  (cm_rsp_data)
+  );
+
+  aqm_tb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  aqm_tb_scoreboard scoreboard = new();
+
+  string        test_name;
+  int unsigned  bench_errors = 0;
+  int unsigned  peb_depth    = 16;
+  longint       cycle        = 0;
+  longint       release_cycle = -1000000;
+  bit           checks_armed = 0;
+  bit           reset_edge   = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("ERROR: %t %s", $realtime, message);
+  endfunction
+
+  function automatic int make_queue(int set, int tag);
+    return ((tag & 15) << 8) | (set & 255);
+  endfunction
+
+  function automatic int function_of(int queue);
+    return (queue >> 4) & 255;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Event source
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    logic [63:0] data;
+    bit          relative;
+    logic [31:0] sojourn;
+    bit          fixed_now;
+    logic [31:0] now;
+    bit          from_file;
+    logic [1:0]  file_verdict;
+    int unsigned index;
+  } stimulus_t;
+
+  stimulus_t    stimulus [$];
+  stimulus_t    current;
+  bit           presenting     = 0;
+  bit           accepted_edge  = 0;
+  int unsigned  gap_percent    = 0;
+  logic [31:0]  time_offset    = '0;
+  int unsigned  event_index    = 0;
+  logic [5:0]   next_tag [int];
+  logic [31:0]  jumps [$];
+
+  function automatic logic [31:0] clock_time();
+    return time_offset + 32'($rtoi($realtime));
+  endfunction
+
+  // The timestamp of a relative event is set when it is first presented, so
+  // its sojourn counts from there.
+  function automatic void push_event(int queue, logic [31:0] sojourn);
+    stimulus_t item;
+    logic [5:0] tag;
+    tag = next_tag.exists(queue) ? next_tag[queue] : 6'd0;
+    next_tag[queue] = tag + 6'd1;
+    item           = '{default: '0};
+    item.data      = make_event(12'(queue), tag, 14'($urandom_range(16383, 60)), 32'd0);
+    item.relative  = 1;
+    item.sojourn   = sojourn;
+    item.index     = event_index++;
+    stimulus.push_back(item);
+  endfunction
+
+  function automatic void push_fixed(logic [63:0] data, logic [31:0] now, logic [1:0] file_verdict,
+                                     int unsigned word);
+    stimulus_t item;
+    item              = '{default: '0};
+    item.data         = data;
+    item.fixed_now    = 1;
+    item.now          = now;
+    item.from_file    = 1;
+    item.file_verdict = file_verdict;
+    item.index        = word;
+    stimulus.push_back(item);
+  endfunction
+
+  always @(negedge clk) begin
+    if (accepted_edge) begin
+      presenting    = 0;
+      accepted_edge = 0;
+      if (jumps.size() > 0)
+        time_offset += jumps.pop_front();
+    end
+    if (!presenting && stimulus.size() > 0 && $urandom_range(99) >= gap_percent) begin
+      current = stimulus.pop_front();
+      if (current.relative)
+        current.data[31:0] = clock_time() - current.sojourn;
+      presenting = 1;
+    end
+    evt_valid <= presenting;
+    evt_data  <= presenting ? current.data : {$urandom, $urandom};
+    time_ns   <= (presenting && current.fixed_now) ? current.now : clock_time();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Verdict sink
+  // ---------------------------------------------------------------------------
+  int unsigned sink_percent     = 100;
+  int unsigned stall_per_mille  = 0;
+  int unsigned stall_minimum    = 50;
+  int unsigned stall_maximum    = 400;
+  int unsigned stall_left       = 0;
+
+  always @(negedge clk) begin
+    if (stall_left > 0) begin
+      stall_left--;
+      vrd_ready <= 1'b0;
+    end else if (stall_per_mille > 0 && $urandom_range(999) < stall_per_mille) begin
+      stall_left = $urandom_range(stall_maximum, stall_minimum);
+      vrd_ready <= 1'b0;
+    end else begin
+      vrd_ready <= ($urandom_range(99) < sink_percent);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port monitors
+  // ---------------------------------------------------------------------------
+  logic [19:0]  held_verdict;
+  bit           verdict_held = 0;
+  logic [140:0] held_request;
+  bit           request_held = 0;
+  bit           fill_waiting [int];
+
+  always @(posedge clk) begin
+    // Events accepted, judged with the time driven on the same edge
+    if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
+      if (rst_n !== 1'b1) begin
+        fail("event transfer completed while rst_n is low");
+      end else if (cycle - release_cycle < SWEEP_CYCLES) begin
+        fail($sformatf("event accepted %0d cycles after rst_n release, inside the sweep", cycle - release_cycle));
+      end else begin
+        void'(scoreboard.accept(evt_data, time_ns, cycle, current.from_file, current.file_verdict, current.index));
+        accepted_edge = 1;
+      end
+    end
+
+    // Verdicts
+    if (vrd_valid === 1'b1 && vrd_ready === 1'b1) begin
+      if (rst_n !== 1'b1 && !reset_edge)
+        fail($sformatf("verdict %h sent while rst_n is low", vrd_data));
+      else
+        scoreboard.verdict(vrd_data, cycle);
+    end
+    if (vrd_valid === 1'b1 && vrd_data[1:0] == 2'd3)
+      fail($sformatf("verdict code 3 on queue 0x%03h", vrd_data[19:8]));
+    if (checks_armed && rst_n === 1'b1 && verdict_held && (vrd_valid !== 1'b1 || vrd_data !== held_verdict))
+      fail($sformatf("verdict %h withdrawn or changed while waiting for vrd_ready", held_verdict));
+    verdict_held = vrd_valid === 1'b1 && vrd_ready !== 1'b1 && rst_n === 1'b1;
+    held_verdict = vrd_data;
+
+    // Requests hold until taken, unless a core reset clears them
+    if (checks_armed && rst_n === 1'b1 && !reset_edge && request_held &&
+        (cm_req_valid !== 1'b1 || {cm_req_write, cm_req_queue, cm_req_data} !== held_request))
+      fail($sformatf("context-memory request for queue 0x%03h withdrawn or changed before cm_req_ready",
+                     held_request[139:128]));
+    request_held = cm_req_valid === 1'b1 && cm_req_ready !== 1'b1 && rst_n === 1'b1;
+    held_request = {cm_req_write, cm_req_queue, cm_req_data};
+
+    // Context memory writes
+    if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b1) begin
+      if (rst_n !== 1'b1 && !reset_edge)
+        fail("context-memory write sent while rst_n is low");
+      scoreboard.memory_write(cm_req_queue, cm_req_data);
+    end
+    // A read sent on the edge that returns the queue's first fill still counts
+    // as a second read.
+    if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b0) begin
+      if (rst_n !== 1'b1 && !reset_edge)
+        fail("context-memory read sent while rst_n is low");
+      if (fill_waiting.exists(cm_req_queue))
+        fail($sformatf("second fill read of queue 0x%03h while its first is outstanding", cm_req_queue));
+    end
+    if (cm_rsp_valid === 1'b1 && cm_rsp_ready === 1'b1)
+      fill_waiting.delete(cm_rsp_queue);
+    if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b0)
+      fill_waiting[cm_req_queue] = 1;
+
+    // Ready ports in reset and in the sweep
+    if (checks_armed && rst_n !== 1'b1) begin
+      if (evt_ready !== 1'b0)
+        fail("evt_ready high while rst_n is low");
+      if (cm_rsp_ready !== 1'b0)
+        fail("cm_rsp_ready high while rst_n is low");
+    end
+    if (checks_armed && rst_n === 1'b1 && cycle - release_cycle < SWEEP_CYCLES && evt_ready !== 1'b0)
+      fail($sformatf("evt_ready high %0d cycles after rst_n release", cycle - release_cycle));
+    if (checks_armed && rst_n === 1'b1 && cycle - release_cycle >= 8 && cycle - release_cycle < SWEEP_CYCLES - 6 &&
+        cm_rsp_ready !== 1'b1)
+      fail($sformatf("cm_rsp_ready low during the sweep, %0d cycles after rst_n release", cycle - release_cycle));
+
+    // Events in flight are lost once the edge after the assertion has passed.
+    if (rst_n !== 1'b1 && reset_edge) begin
+      scoreboard.flush();
+      reset_edge = 0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (checks_armed && hresetn !== 1'b1 && hreadyout !== 1'b0)
+      fail("hreadyout high while hresetn is low");
+  end
+
+  always @(negedge rst_n)
+    reset_edge = 1;
+
+  always @(posedge rst_n) begin
+    release_cycle = cycle;
+    scoreboard.restart();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    int          result;
+    u_ahb.read(address, data, result);
+    if (result != RESPONSE_OKAY)
+      fail($sformatf("%s read (0x%04h) response %0d, expected OKAY", name, address, result));
+    else if (data !== expected)
+      fail($sformatf("%s read (0x%04h) gives %h, expected %h", name, address, data, expected));
+  endtask
+
+  task automatic expect_error(logic [15:0] address, bit write, logic [2:0] size, string name);
+    logic [31:0] data;
+    int          id;
+    int          result;
+    id = u_ahb.post(1, 2'd2, write, address, size, 3'd0, 32'h5A5A_0F0F);
+    u_ahb.wait_done(id, data, result);
+    if (result != RESPONSE_ERROR)
+      fail($sformatf("%s (0x%04h) response %0d, expected ERROR", name, address, result));
+  endtask
+
+  function automatic logic [15:0] policy_address(int function_index, bit control);
+    return ADDRESS_POLICY + 16'(8 * function_index) + (control ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic logic [15:0] counter_address(int function_index, int word);
+    return ADDRESS_COUNTER + 16'(16 * function_index) + 16'(4 * word);
+  endfunction
+
+  // Both words of each policy are posted back to back, and the scoreboard
+  // takes a policy when its last word is acknowledged.
+  task automatic write_policies(int functions [$], policy_t values [$]);
+    int          ids [$];
+    logic [31:0] data;
+    int          result;
+    int          first;
+    foreach (functions[i]) begin
+      scoreboard.writing[functions[i]] = 1;
+      ids.push_back(u_ahb.post(1, 2'd2, 1, policy_address(functions[i], 0), 3'd2, 3'd0,
+                               {values[i].interval, values[i].target_ns}));
+      ids.push_back(u_ahb.post(1, 2'd2, 1, policy_address(functions[i], 1), 3'd2, 3'd0,
+                               {30'd0, values[i].law_enable, values[i].ecn_enable}));
+    end
+    foreach (functions[i]) begin
+      u_ahb.wait_done(ids[2 * i], data, first);
+      u_ahb.wait_done(ids[2 * i + 1], data, result);
+      if (first != RESPONSE_OKAY || result != RESPONSE_OKAY)
+        fail($sformatf("policy write of function %0d responses %0d %0d", functions[i], first, result));
+      scoreboard.set_policy(functions[i], values[i]);
+      scoreboard.writing[functions[i]] = 0;
+      u_ahb.forget(ids[2 * i]);
+      u_ahb.forget(ids[2 * i + 1]);
+    end
+  endtask
+
+  task automatic write_policy(int function_index, policy_t value);
+    int      functions [$];
+    policy_t values [$];
+    functions.push_back(function_index);
+    values.push_back(value);
+    write_policies(functions, values);
+  endtask
+
+  task automatic expect_policy(int function_index, policy_t value, string name);
+    policy_t stored;
+    stored = clamp_policy(value);
+    expect_register(policy_address(function_index, 0), {stored.interval, stored.target_ns},
+                    $sformatf("%s POLICY_TIME(%0d)", name, function_index));
+    expect_register(policy_address(function_index, 1), {30'd0, stored.law_enable, stored.ecn_enable},
+                    $sformatf("%s POLICY_CTRL(%0d)", name, function_index));
+  endtask
+
+  function automatic policy_t random_policy(int unsigned ecn_percent, int unsigned disabled_percent);
+    policy_t value;
+    value.target_ns  = 16'($urandom_range(2500, 300));
+    value.interval   = 16'($urandom_range(320, 128));
+    value.ecn_enable = ($urandom_range(99) < ecn_percent);
+    value.law_enable = ($urandom_range(99) >= disabled_percent);
+    return value;
+  endfunction
+
+  task automatic program_random_policies(int first, int count, int unsigned ecn_percent,
+                                         int unsigned disabled_percent);
+    int      functions [$];
+    policy_t values [$];
+    for (int f = first; f < first + count; f++) begin
+      functions.push_back(f);
+      values.push_back(random_policy(ecn_percent, disabled_percent));
+    end
+    write_policies(functions, values);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    int          result;
+    int          tries;
+    tries = 0;
+    do begin
+      u_ahb.read(ADDRESS_STATUS, data, result);
+      tries++;
+      if (tries > 400) begin
+        fail("STATUS never shows core_ready");
+        return;
+      end
+    end while (result != RESPONSE_OKAY || data[0] !== 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+  task automatic check_counters(int limit);
+    int functions [$];
+    int untouched [$];
+    for (int f = 0; f < 256; f++) begin
+      if (scoreboard.touched[f])
+        functions.push_back(f);
+      else
+        untouched.push_back(f);
+    end
+    functions.shuffle();
+    untouched.shuffle();
+    while (functions.size() > limit)
+      void'(functions.pop_back());
+    for (int i = 0; i < 2 && i < untouched.size(); i++)
+      functions.push_back(untouched[i]);
+    foreach (functions[i])
+      for (int w = 0; w < 4; w++)
+        expect_register(counter_address(functions[i], w), scoreboard.predicted[functions[i]][w],
+                        $sformatf("counter %0d of function %0d", w, functions[i]));
+  endtask
+
+  // Reads under traffic must lie between the verdicts already seen and the
+  // events already accepted.
+  bit          polling      = 0;
+  bit          poll_busy    = 0;
+  int unsigned poll_reads   = 0;
+  int          poll_latency = 0;
+
+  initial begin
+    forever begin
+      int          function_index;
+      int          word;
+      int          id;
+      int          result;
+      int          latency;
+      logic [31:0] lower;
+      logic [31:0] data;
+
+      poll_busy = 0;
+      wait (polling);
+      poll_busy      = 1;
+      function_index = $urandom_range(255);
+      word           = $urandom_range(3);
+      lower          = scoreboard.lower_bound(function_index, word);
+      id             = u_ahb.post(1, 2'd2, 0, counter_address(function_index, word), 3'd2, 3'd0, '0);
+      u_ahb.wait_done(id, data, result);
+      if (result == RESPONSE_OKAY) begin
+        latency = int'(u_ahb.latency(id) / clk_period + 0.999);
+        if (latency > poll_latency)
+          poll_latency = latency;
+        poll_reads++;
+        if (data < lower || data > scoreboard.upper_bound(function_index, word))
+          fail($sformatf("counter %0d of function %0d read %0d under traffic, expected %0d to %0d",
+                         word, function_index, data, lower, scoreboard.upper_bound(function_index, word)));
+      end else if (rst_n === 1'b1 && hresetn === 1'b1 && cycle - release_cycle > SWEEP_CYCLES + 64) begin
+        fail($sformatf("counter read of function %0d response %0d", function_index, result));
+      end
+      u_ahb.forget(id);
+      repeat ($urandom_range(8)) @(posedge hclk);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+  bit congested [int];
+
+  function automatic logic [31:0] pick_sojourn(int queue);
+    policy_t     policy;
+    int unsigned target;
+    policy = scoreboard.policies[function_of(queue)];
+    target = policy.target_ns;
+    if (!congested.exists(queue))
+      congested[queue] = $urandom_range(1);
+    if ($urandom_range(63) == 0)
+      congested[queue] = !congested[queue];
+    if ($urandom_range(49) == 0)
+      return -32'($urandom_range(2000, 1));
+    if (congested[queue])
+      return 32'(target + $urandom_range(2 * target + 200));
+    return (target == 0) ? 32'd0 : 32'($urandom_range(target - 1));
+  endfunction
+
+  function automatic void send(int queue);
+    push_event(queue, pick_sojourn(queue));
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_room(int depth);
+    while (stimulus.size() >= depth)
+      @(posedge clk);
+  endtask
+
+  task automatic drain(string name);
+    longint started;
+    started = cycle;
+    while (stimulus.size() > 0 || presenting || scoreboard.outstanding.size() > 0) begin
+      @(posedge clk);
+      if (cycle - started > 60000) begin
+        fail($sformatf("%s: %0d events never answered (%0d not sent)", name,
+                       scoreboard.outstanding.size(), stimulus.size() + (presenting ? 1 : 0)));
+        if (scoreboard.outstanding.size() > 0)
+          $display("  oldest outstanding: queue 0x%03h tag %0d accepted at cycle %0d",
+                   scoreboard.outstanding[0].queue, scoreboard.outstanding[0].tag,
+                   scoreboard.outstanding[0].accepted);
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Queue pools for a one-in-eight miss rate: one resident queue in each set,
+  // which tree pseudo-LRU keeps while other queues pass through that set.
+  int hot_tag  [256];
+  int cold_tag [256];
+
+  function automatic void choose_hot_queues();
+    foreach (hot_tag[s]) begin
+      hot_tag[s]  = $urandom_range(15);
+      cold_tag[s] = 0;
+    end
+  endfunction
+
+  function automatic int hot_queue();
+    int set;
+    set = $urandom_range(255);
+    return make_queue(set, hot_tag[set]);
+  endfunction
+
+  // Cold queues of a set take the other fifteen tags in turn, so each one has
+  // left the cache before it comes back.
+  function automatic int cold_queue();
+    int set;
+    int tag;
+    set           = $urandom_range(255);
+    cold_tag[set] = (cold_tag[set] + 1) % 15;
+    tag           = (hot_tag[set] + 1 + cold_tag[set]) & 15;
+    return make_queue(set, tag);
+  endfunction
+
+  // Cycles per accepted event between the accepted events first and last.
+  function automatic real rate(int unsigned first, int unsigned last);
+    return real'(scoreboard.accept_cycles[last] - scoreboard.accept_cycles[first]) / real'(last - first);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  task automatic start_block(bit shared_bus);
+    u_ahb.shared_bus = shared_bus;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge clk);
+    checks_armed = 1;
+    repeat (4) @(posedge clk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    begin
+      logic [31:0] data;
+      int          result;
+      u_ahb.read(ADDRESS_CONFIG, data, result);
+      if (result != RESPONSE_OKAY || data[31:8] != 0 || data[7:0] < 8 || data[7:0] > 32)
+        fail($sformatf("CONFIG read gives %h (response %0d), PEB_DEPTH must be 8 to 32", data, result));
+      else
+        peb_depth = data[7:0];
+    end
+  endtask
+
+  // Asserted a fraction into a core cycle. With busy set, the reset waits
+  // (up to a bound) for a cycle in which an event is offered and evt_ready is
+  // high, so that the edge after it would have been a transfer.
+  task automatic assert_core_reset(real fraction, bit busy = 0);
+    for (int tries = 0; tries < 2000; tries++) begin
+      @(posedge clk);
+      #(clk_period * fraction);
+      if (!busy || (evt_valid === 1'b1 && evt_ready === 1'b1))
+        break;
+    end
+    rst_n = 1'b0;
+  endtask
+
+  // With busy set, the reset falls while an address phase to the block is on
+  // the bus and hreadyout is high.
+  task automatic assert_fabric_reset(real fraction, bit busy = 0);
+    for (int tries = 0; tries < 2000; tries++) begin
+      @(posedge hclk);
+      #(hclk_period * fraction);
+      if (!busy || (hsel === 1'b1 && htrans === 2'd2 && hreadyout === 1'b1 && hready === 1'b1))
+        break;
+    end
+    hresetn = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background traffic
+  // ---------------------------------------------------------------------------
+  bit          traffic_on    = 0;
+  int          traffic_pool [$];
+  int unsigned traffic_depth = 4;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (traffic_on && traffic_pool.size() > 0 && stimulus.size() < traffic_depth)
+        send(traffic_pool[$urandom_range(traffic_pool.size() - 1)]);
+    end
+  end
+
+  task automatic stop_traffic(string name);
+    traffic_on = 0;
+    drain(name);
+  endtask
+
+  function automatic void set_memory(int queue, context_t line);
+    u_context_memory.memory[queue] = line;
+    scoreboard.preload(queue, line);
+  endfunction
+
+  // A queue in dropping state whose next drop is due shortly after now.
+  function automatic context_t dropping_line(logic [15:0] count, logic [15:0] last_count,
+                                             logic [15:0] rec, int drop_in_ns);
+    context_t line;
+    logic [31:0] now;
+    now               = clock_time();
+    line              = '0;
+    line.above        = 1'b1;
+    line.dropping     = 1'b1;
+    line.first_above  = now - 32'd3000;
+    line.count        = count;
+    line.last_count   = last_count;
+    line.rec_inv_sqrt = rec;
+    line.drop_next    = now + 32'(drop_in_ns);
+    return line;
+  endfunction
+
+  // Evicts a queue by missing on four other queues of its set.
+  task automatic evict(int queue);
+    for (int i = 1; i <= 4; i++)
+      push_event(make_queue(queue & 255, ((queue >> 8) + i) & 15), 32'd0);
+    drain($sformatf("eviction of queue 0x%03h", queue));
+  endtask
+
+  function automatic policy_t make_policy(int target, int interval, bit ecn, bit law);
+    policy_t value;
+    value.target_ns  = 16'(target);
+    value.interval   = 16'(interval);
+    value.ecn_enable = ecn;
+    value.law_enable = law;
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Workload
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    int unsigned first;
+    int unsigned last;
+    int unsigned fills;
+    int unsigned events;
+    real         measured;
+
+    start_block(0);
+    program_random_policies(0, 256, 25, 6);
+    choose_hot_queues();
+    u_context_memory.latency_minimum = 96;
+    u_context_memory.latency_maximum = 96;
+
+    // resident queues
+    for (int s = 0; s < 256; s++) begin
+      wait_room(8);
+      send(make_queue(s, hot_tag[s]));
+    end
+    drain("workload warm-up");
+    wait_cycles(200);
+
+    // steady state with one miss in eight
+    polling = 1;
+    first   = scoreboard.accepted_total + 1000;
+    last    = first + 8000;
+    fills   = u_context_memory.reads;
+    events  = scoreboard.accepted_total;
+    while (scoreboard.accepted_total + stimulus.size() + 1 < last + 200) begin
+      wait_room(6);
+      send(($urandom_range(7) == 0) ? cold_queue() : hot_queue());
+    end
+    drain("workload");
+    polling = 0;
+    fills  = u_context_memory.reads - fills;
+    events = scoreboard.accepted_total - events;
+    wait_cycles(300);
+
+    measured = rate(first, last);
+    $display("workload: %0d events, %0d fills (one in %0.1f), %0d counter reads under load",
+             events, fills, real'(events) / real'(fills > 0 ? fills : 1), poll_reads);
+    $display("FIGURE cycles_per_verdict %0.3f", measured);
+    $display("FIGURE counter_read_latency_cycles %0d", poll_latency);
+    check_counters(24);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  task automatic check_register_map();
+    int          id;
+    int          result;
+    logic [31:0] data;
+
+    expect_register(ADDRESS_STATUS, 32'd1, "STATUS");
+    expect_register(ADDRESS_CONFIG, 32'(peb_depth), "CONFIG");
+
+    // fabric-side registers answer after exactly one wait state
+    for (int i = 0; i < 3; i++) begin
+      id = u_ahb.post(1, 2'd2, 0, 16'(4 * i), 3'd2, 3'd0, '0);
+      u_ahb.wait_done(id, data, result);
+      if (u_ahb.latency(id) < hclk_period * 1.99 || u_ahb.latency(id) > hclk_period * 2.01)
+        fail($sformatf("register 0x%04h answered after %0.2f ns, expected one wait state", 4 * i, u_ahb.latency(id)));
+    end
+
+    // error responses
+    expect_error(16'h000C, 0, 3'd2, "read of an unmapped address");
+    expect_error(16'h0800, 0, 3'd2, "read of an unmapped address");
+    expect_error(16'h3000, 0, 3'd2, "read of an unmapped address");
+    expect_error(16'hFFFC, 0, 3'd2, "read of an unmapped address");
+    expect_error(ADDRESS_ID, 1, 3'd2, "write of ID");
+    expect_error(ADDRESS_STATUS, 1, 3'd2, "write of STATUS");
+    expect_error(ADDRESS_CONFIG, 1, 3'd2, "write of CONFIG");
+    expect_error(counter_address(7, 0), 1, 3'd2, "write of PASSED");
+    expect_error(counter_address(7, 3), 1, 3'd2, "write of DROPPED_BYTES");
+    expect_error(ADDRESS_ID, 0, 3'd0, "byte read of ID");
+    expect_error(ADDRESS_ID, 0, 3'd1, "halfword read of ID");
+    expect_error(policy_address(9, 0), 1, 3'd1, "halfword write of POLICY_TIME");
+    expect_error(policy_address(9, 1) + 16'd2, 0, 3'd2, "unaligned read of POLICY_CTRL");
+    expect_error(ADDRESS_CONFIG + 16'd1, 0, 3'd2, "unaligned read of CONFIG");
+    expect_policy(9, POLICY_DEFAULT, "after rejected writes");
+
+    // defaults and the interval floor
+    expect_policy(201, POLICY_DEFAULT, "default");
+    write_policy(200, make_policy(1234, 5, 1, 0));
+    expect_policy(200, make_policy(1234, 128, 1, 0), "interval 5");
+    write_policy(200, make_policy(7, 127, 0, 1));
+    expect_policy(200, make_policy(7, 128, 0, 1), "interval 127");
+    write_policy(200, make_policy(65535, 65535, 1, 1));
+    expect_policy(200, make_policy(65535, 65535, 1, 1), "largest values");
+    write_policy(200, make_policy(0, 128, 0, 0));
+    expect_policy(200, make_policy(0, 128, 0, 0), "zero target");
+    u_ahb.write(policy_address(200, 1), 32'hFFFF_FFFC, result);
+    expect_register(policy_address(200, 1), 32'd0, "POLICY_CTRL reserved bits");
+    scoreboard.set_policy(200, make_policy(0, 128, 0, 0));
+    expect_register(counter_address(200, 0), 32'd0, "PASSED of an idle function");
+
+    // IDLE and BUSY inside an incrementing burst
+    id = u_ahb.post(1, 2'd2, 0, ADDRESS_ID, 3'd2, 3'd1, '0);
+    void'(u_ahb.post(1, 2'd1, 0, ADDRESS_STATUS, 3'd2, 3'd1, '0));
+    void'(u_ahb.post(1, 2'd3, 0, ADDRESS_STATUS, 3'd2, 3'd1, '0));
+    void'(u_ahb.post(1, 2'd0, 0, ADDRESS_CONFIG, 3'd2, 3'd0, '0));
+    u_ahb.wait_done(id, data, result);
+    if (result != RESPONSE_OKAY || data != ID_VALUE)
+      fail($sformatf("burst read of ID gives %h (response %0d)", data, result));
+    u_ahb.wait_done(id + 2, data, result);
+    if (result != RESPONSE_OKAY || data[0] !== 1'b1)
+      fail($sformatf("burst read of STATUS gives %h (response %0d)", data, result));
+    u_ahb.wait_done(id + 3, data, result);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hit latency
+  // ---------------------------------------------------------------------------
+  task automatic test_hit_latency();
+    int queues [$];
+    int worst;
+    int miss;
+
+    start_block(0);
+
+    for (int i = 0; i < 8; i++)
+      queues.push_back(make_queue(17 * i + 3, i));
+    write_policy(function_of(queues[0]), make_policy(500, 128, 1, 1));
+    write_policy(function_of(queues[1]), make_policy(500, 128, 0, 0));
+    for (int i = 2; i < 8; i++)
+      write_policy(function_of(queues[i]), make_policy(500, 128, 0, 1));
+
+    // fills first, then isolated hits on both edge parities
+    miss = 0;
+    foreach (queues[i]) begin
+      push_event(queues[i], 32'd100);
+      drain("first events");
+      if (scoreboard.last_latency > miss)
+        miss = scoreboard.last_latency;
+    end
+    wait_cycles(200);
+
+    u_ahb.random_attributes = 1;
+    worst = 0;
+    for (int round = 0; round < 48; round++) begin
+      wait_cycles(24);
+      while ((cycle & 1) != (round & 1))
+        @(posedge clk);
+      push_event(queues[round % 8], (round % 3 == 0) ? 32'd2000 : 32'd100);
+      drain("isolated hits");
+      if (scoreboard.last_latency > worst)
+        worst = scoreboard.last_latency;
+    end
+    u_ahb.random_attributes = 0;
+    wait_cycles(40);
+
+    $display("hit_latency: longest miss %0d cycles", miss);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One queue back to back
+  // ---------------------------------------------------------------------------
+  task automatic run_queue(int queue, int count, logic [31:0] sojourn);
+    for (int i = 0; i < count; i++) begin
+      wait_room(6);
+      push_event(queue, sojourn);
+    end
+    drain($sformatf("queue 0x%03h", queue));
+  endtask
+
+  task automatic test_same_queue();
+    int fresh;
+    int busy;
+    int saturated;
+    int marked;
+    int disabled;
+
+    start_block(0);
+    fresh     = make_queue(5, 1);
+    busy      = make_queue(6, 2);
+    saturated = make_queue(7, 3);
+    marked    = make_queue(8, 4);
+    disabled  = make_queue(9, 5);
+    write_policy(function_of(fresh), make_policy(500, 128, 0, 1));
+    write_policy(function_of(busy), make_policy(500, 128, 0, 1));
+    write_policy(function_of(saturated), make_policy(500, 128, 0, 1));
+    write_policy(function_of(marked), make_policy(800, 150, 1, 1));
+    write_policy(function_of(disabled), make_policy(500, 128, 0, 0));
+
+    // from an idle line into dropping, out, and back in while recent
+    run_queue(fresh, 2600, 32'd1500);
+    run_queue(fresh, 100, 32'd100);
+    run_queue(fresh, 2000, 32'd1500);
+
+    // a busy queue with verdict stalls
+    stall_per_mille = 20;
+    stall_minimum   = 20;
+    stall_maximum   = 200;
+    set_memory(busy, dropping_line(1000, 900, 2072, 300));
+    run_queue(busy, 800, 32'd2000);
+    stall_per_mille = 0;
+
+    // count at its ceiling with the smallest interval
+    set_memory(saturated, dropping_line(65530, 65000, 256, 40));
+    run_queue(saturated, 500, 32'd2000);
+    set_memory(marked, dropping_line(300, 100, 3783, 200));
+    run_queue(marked, 400, 32'd2000);
+
+    // law disabled: the line must come back unchanged
+    set_memory(disabled, dropping_line(20, 10, 14654, 100));
+    run_queue(disabled, 200, 32'd5000);
+
+    wait_cycles(100);
+    evict(saturated);
+    evict(marked);
+    evict(disabled);
+    evict(busy);
+    evict(fresh);
+    check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Set conflicts, retirement under hit writes, pending-event overflow
+  // ---------------------------------------------------------------------------
+  task automatic test_set_conflict();
+    int      flood [$];
+    int      retiring;
+    int      overflow;
+    int      conflict [$];
+    longint  flood_end;
+    longint  next_retiring;
+
+    start_block(0);
+
+    // Every set is still empty, so each first miss takes the same way. The
+    // flood of hits then writes that way on every odd edge while the
+    // retiring queue needs it.
+    for (int s = 0; s < 48; s++)
+      flood.push_back(make_queue(s, 1));
+    retiring = make_queue(100, 2);
+    for (int f = function_of(flood[0]); f <= function_of(flood[$]); f++)
+      write_policy(f, make_policy(500, 128, 0, 1));
+    write_policy(function_of(retiring), make_policy(500, 128, 0, 1));
+    foreach (flood[i])
+      push_event(flood[i], 32'd100);
+    drain("flood fills");
+    wait_cycles(300);
+
+    u_context_memory.latency_minimum = 40;
+    u_context_memory.latency_maximum = 96;
+    set_memory(retiring, dropping_line(50, 40, 9268, 400));
+    push_event(retiring, 32'd2000);
+    flood_end         = cycle + 1500;
+    next_retiring = cycle + 60;
+    while (cycle < flood_end) begin
+      wait_room(3);
+      if (cycle >= next_retiring) begin
+        push_event(retiring, 32'd2000);
+        next_retiring = cycle + $urandom_range(70, 10);
+      end else begin
+        push_event(flood[$urandom_range(flood.size() - 1)], 32'd100);
+      end
+    end
+    drain("retirement under hit writes");
+    evict(retiring);
+
+    // more events to one uncached queue than there are pending-event entries
+    overflow = make_queue(150, 7);
+    write_policy(function_of(overflow), make_policy(300, 128, 1, 1));
+    set_memory(overflow, dropping_line(10, 2, 20724, 50));
+    u_context_memory.latency_minimum = 96;
+    stall_per_mille = 5;
+    for (int i = 0; i < 3 * peb_depth + 10; i++)
+      push_event(overflow, 32'd1000);
+    drain("pending-event overflow");
+    stall_per_mille = 0;
+
+    // eight queues per set in four sets
+    for (int s = 200; s < 204; s++)
+      for (int t = 0; t < 8; t++)
+        conflict.push_back(make_queue(s, t));
+    foreach (conflict[i])
+      if (i % 3 != 0)
+        set_memory(conflict[i], dropping_line(16'(20 * i + 2), 16'(5 * i), 16'(60000 - 1500 * i), 200 * i));
+    for (int f = 0; f < 256; f++)
+      if (scoreboard.policies[f] == POLICY_DEFAULT && (f & 15) == 12)
+        write_policy(f, random_policy(30, 5));
+    u_context_memory.latency_minimum = 4;
+    u_context_memory.ready_percent   = 70;
+    sink_percent    = 80;
+    stall_per_mille = 3;
+    for (int i = 0; i < 3000; i++) begin
+      wait_room(4);
+      send(conflict[$urandom_range(conflict.size() - 1)]);
+    end
+    drain("set conflicts");
+    stall_per_mille = 0;
+    sink_percent    = 100;
+    check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bursts and policy rewrites under parked events
+  // ---------------------------------------------------------------------------
+  task automatic test_bursts();
+    int unsigned first;
+    int unsigned last;
+    int          queue;
+    int          parked;
+    policy_t     old_policy;
+    policy_t     new_policy;
+
+    start_block(0);
+    program_random_policies(0, 256, 25, 6);
+    choose_hot_queues();
+    u_context_memory.latency_minimum = 96;
+    u_context_memory.latency_maximum = 96;
+    for (int s = 0; s < 256; s++) begin
+      wait_room(8);
+      send(make_queue(s, hot_tag[s]));
+    end
+    drain("bursts warm-up");
+
+    first = scoreboard.accepted_total + 400;
+    last  = first + 2400;
+    while (scoreboard.accepted_total + stimulus.size() + 1 < last + 100) begin
+      queue = ($urandom_range(7) == 0) ? cold_queue() : hot_queue();
+      for (int i = 0; i < 8; i++) begin
+        wait_room(8);
+        send(queue);
+      end
+    end
+    drain("bursts");
+    $display("FIGURE bursts_cycles_per_verdict %0.3f", rate(first, last));
+
+    // Events parked behind a fill keep the policy read at their lookup. The
+    // queue must not have been used yet, so that its first event misses.
+    parked = make_queue(77, 9);
+    while (scoreboard.lines.exists(parked))
+      parked = (parked + 16) & 12'hFFF;
+    old_policy  = make_policy(500, 128, 1, 1);
+    new_policy  = make_policy(900, 3125, 0, 1);
+    write_policy(function_of(parked), old_policy);
+    set_memory(parked, dropping_line(400, 100, 3277, -100));
+    for (int i = 0; i < 6; i++)
+      push_event(parked, 32'd2000);
+    while (presenting || stimulus.size() > 0)
+      @(posedge clk);
+    wait_cycles(20);
+    if (scoreboard.outstanding.size() != 6)
+      fail("bench: the events meant to park behind a fill were answered before it");
+    write_policy(function_of(parked), new_policy);
+    for (int i = 0; i < 30; i++)
+      push_event(parked, 32'd2000);
+    drain("policy rewrite under parked events");
+    expect_policy(function_of(parked), new_policy, "rewritten");
+    check_counters(24);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+  // ---------------------------------------------------------------------------
+  function automatic void core_traffic_pool();
+    traffic_pool.delete();
+    for (int s = 0; s < 48; s++)
+      for (int t = 0; t < 6; t++)
+        traffic_pool.push_back(make_queue(s, t));
+  endfunction
+
+  task automatic program_core_policies();
+    int      functions [$];
+    policy_t values [$];
+    for (int t = 0; t < 6; t++)
+      for (int k = 0; k < 3; k++) begin
+        functions.push_back(16 * t + k);
+        values.push_back(random_policy(30, 5));
+      end
+    write_policies(functions, values);
+  endtask
+
+  task automatic test_core_reset();
+    int          id;
+    int          first_id;
+    int          result;
+    int          filled [$];
+    logic [31:0] data;
+    policy_t     written;
+
+    start_block(0);
+    program_core_policies();
+    core_traffic_pool();
+    u_context_memory.latency_minimum = 30;
+    u_context_memory.latency_maximum = 96;
+    u_context_memory.ready_percent   = 85;
+    sink_percent    = 90;
+    stall_per_mille = 2;
+    stall_minimum   = 20;
+    stall_maximum   = 120;
+    traffic_on      = 1;
+
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(600 + $urandom_range(400));
+      written = make_policy(100 + round, 200 + round, round & 1, 1);
+
+      // the access or state that the reset interrupts
+      id = -1;
+      case (round % 3)
+        0: begin
+          id = u_ahb.post(1, 2'd2, 1, policy_address(200, 0), 3'd2, 3'd0, {16'd999, 16'd77});
+          repeat ($urandom_range(12)) @(posedge hclk);
+        end
+        1: begin
+          write_policy(201, written);
+          id = u_ahb.post(1, 2'd2, 0, counter_address(3, 0), 3'd2, 3'd0, '0);
+          repeat ($urandom_range(12)) @(posedge hclk);
+        end
+        default: begin
+          for (int wait_count = 0; wait_count < 3000 && u_context_memory.outstanding() < 3; wait_count++)
+            @(posedge clk);
+        end
+      endcase
+      filled.delete();
+      foreach (u_context_memory.waiting[i])
+        filled.push_back(u_context_memory.waiting[i].queue);
+
+      assert_core_reset(0.2 + 0.1 * (round % 6), round % 2);
+      repeat ((round % 3 == 2) ? 1 : $urandom_range(30, 2)) @(posedge clk);
+
+      // With no access pending, one is placed in the first fabric cycle after
+      // the release. Events and stale fills are already waiting at the ports.
+      first_id = -1;
+      if (id < 0) begin
+        @(negedge hclk);
+        first_id = u_ahb.post(1, 2'd2, 0, (round == 2) ? policy_address(3, 0) : ADDRESS_STATUS,
+                              3'd2, 3'd0, '0);
+        @(posedge hclk);
+        #(hclk_period / 2.0 - 0.1);
+      end else begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+
+      if (first_id >= 0) begin
+        u_ahb.wait_done(first_id, data, result);
+        if (round == 2 && result != RESPONSE_ERROR)
+          fail($sformatf("POLICY_TIME in the first cycle after a core reset: response %0d, expected ERROR", result));
+        if (round != 2 && (result != RESPONSE_OKAY || data[0] !== 1'b0))
+          fail($sformatf("STATUS in the first cycle after a core reset gives %h (response %0d)", data, result));
+      end
+      if (id >= 0) begin
+        u_ahb.wait_done(id, data, result);
+        if (result == RESPONSE_ABORTED)
+          fail("register access lost across a core reset");
+      end
+
+      // defaults after the sweep, with no write repeated
+      traffic_on = 0;
+      wait_core_ready();
+      drain("after core reset");
+      expect_policy(200, POLICY_DEFAULT, "after core reset");
+      expect_policy(201, POLICY_DEFAULT, "after core reset");
+      expect_register(counter_address(3, 0), 32'd0, "PASSED after core reset");
+      program_core_policies();
+
+      // the queues whose fills were outstanding miss again
+      foreach (filled[i])
+        for (int k = 0; k < 3; k++)
+          send(filled[i]);
+      traffic_on = 1;
+    end
+    // a long core reset: fabric-side registers answer, core-side ones fail
+    assert_core_reset(0.6, 1);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID in core reset");
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS in core reset");
+    expect_register(ADDRESS_CONFIG, 32'(peb_depth), "CONFIG in core reset");
+    expect_error(policy_address(5, 1), 0, 3'd2, "POLICY_CTRL in core reset");
+    expect_error(policy_address(5, 0), 1, 3'd2, "POLICY_TIME write in core reset");
+    expect_error(counter_address(5, 2), 0, 3'd2, "DROPPED in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_error(counter_address(5, 1), 0, 3'd2, "MARKED in the sweep");
+    traffic_on = 0;
+    wait_core_ready();
+    drain("after the long core reset");
+    program_core_policies();
+    traffic_on = 1;
+    wait_cycles(2000);
+
+    stop_traffic("core reset");
+    check_counters(24);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset alone
+  // ---------------------------------------------------------------------------
+  task automatic test_fabric_reset();
+    int          old_id;
+    int          new_id;
+    int          result;
+    int unsigned verdicts;
+    logic [31:0] data;
+    policy_t     probe [8];
+    policy_t     stored;
+    policy_t     attempt;
+    int          functions [$];
+    policy_t     values [$];
+
+    start_block(1);
+    check_register_map();
+    u_ahb.other_percent     = 20;
+    u_ahb.random_attributes = 1;
+    program_core_policies();
+    for (int i = 0; i < 8; i++) begin
+      probe[i] = make_policy(1000 + 111 * i, 400 + 7 * i, i & 1, 1);
+      functions.push_back(100 + i);
+      values.push_back(probe[i]);
+    end
+    write_policies(functions, values);
+    core_traffic_pool();
+    u_context_memory.latency_minimum = 20;
+    u_context_memory.latency_maximum = 96;
+    sink_percent = 95;
+    traffic_on   = 1;
+
+    for (int round = 0; round < 12; round++) begin
+      polling = 1;
+      wait_cycles($urandom_range(400, 100));
+      polling = 0;
+      while (poll_busy)
+        @(posedge hclk);
+
+      // interrupt a core-side access at a varying point of its handshake
+      if (round & 1) begin
+        attempt = make_policy(3000 + round, 500 + round, 0, 1);
+        old_id  = u_ahb.post(1, 2'd2, 1, policy_address(108, 0), 3'd2, 3'd0,
+                             {attempt.interval, attempt.target_ns});
+      end else begin
+        old_id  = u_ahb.post(1, 2'd2, 0, policy_address(100 + round % 4, 0), 3'd2, 3'd0, '0);
+      end
+      repeat (round % 7) @(posedge hclk);
+      if (round % 3 == 2)
+        void'(u_ahb.post(1, 2'd2, 0, ADDRESS_STATUS, 3'd2, 3'd0, '0));
+      assert_fabric_reset(0.3 + 0.05 * round, round % 3 == 2);
+      u_ahb.shared_bus = (round < 8);
+      repeat ($urandom_range(10, 2)) @(posedge hclk);
+
+      // a different core-side read in the first cycle after release
+      new_id = u_ahb.post(1, 2'd2, 0, policy_address(104 + round % 4, 0), 3'd2, 3'd0, '0);
+      @(posedge hclk);
+      #(hclk_period / 2.0 - 0.1);
+      hresetn = 1'b1;
+      u_ahb.wait_done(old_id, data, result);
+      u_ahb.wait_done(new_id, data, result);
+      stored = probe[4 + round % 4];
+      if (result != RESPONSE_OKAY || data !== {stored.interval, stored.target_ns})
+        fail($sformatf("first read after fabric reset gives %h (response %0d), expected %h",
+                       data, result, {stored.interval, stored.target_ns}));
+
+      // an interrupted write either took effect or did not
+      if (round & 1) begin
+        u_ahb.read(policy_address(108, 0), data, result);
+        stored = scoreboard.policies[108];
+        if (result != RESPONSE_OKAY)
+          fail($sformatf("POLICY_TIME(108) read response %0d", result));
+        else if (data === {attempt.interval, attempt.target_ns})
+          scoreboard.set_policy(108, make_policy(attempt.target_ns, attempt.interval,
+                                                 stored.ecn_enable, stored.law_enable));
+        else if (data !== {stored.interval, stored.target_ns})
+          fail($sformatf("POLICY_TIME(108) after an interrupted write holds %h", data));
+      end
+    end
+
+    // the core goes on through a long fabric reset
+    verdicts = scoreboard.verdict_total;
+    assert_fabric_reset(0.5);
+    repeat (400) @(posedge hclk);
+    if (scoreboard.verdict_total - verdicts < 20)
+      fail($sformatf("only %0d verdicts during a fabric reset of 400 cycles", scoreboard.verdict_total - verdicts));
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // nothing written with reset data
+    stop_traffic("fabric reset");
+    for (int i = 0; i < 8; i++)
+      expect_policy(100 + i, probe[i], "after fabric resets");
+    expect_policy(108, scoreboard.policies[108], "after fabric resets");
+    for (int f = 0; f < 4; f++)
+      expect_policy(f, scoreboard.policies[f], "after fabric resets");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after fabric resets");
+    check_counters(24);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Time base jumps
+  // ---------------------------------------------------------------------------
+  function automatic logic [31:0] pick_jump();
+    case ($urandom_range(9))
+      0, 1, 2: return 32'd0;
+      3:       return 32'd5;
+      4:       return 32'd17;
+      5:       return 32'd33;
+      6:       return 32'd150;
+      7:       return 32'd900;
+      8:       return 32'd4500;
+      default: return 32'd70000;
+    endcase
+  endfunction
+
+  task automatic test_time_jumps();
+    int queues [8];
+    int mixed  [$];
+
+    start_block(0);
+    for (int i = 0; i < 8; i++) begin
+      queues[i] = make_queue(40 + i, i);
+      write_policy(function_of(queues[i]), make_policy(500, (i < 6) ? 128 : 3125, i == 3, 1));
+    end
+    set_memory(queues[0], dropping_line(200, 150, 4633, 100));
+    set_memory(queues[1], dropping_line(65533, 65000, 256, 20));
+    set_memory(queues[7], dropping_line(40, 30, 10362, 500));
+
+    // jumps while one queue drops back to back
+    for (int i = 0; i < 600; i++) begin
+      wait_room(6);
+      jumps.push_back(pick_jump());
+      push_event(queues[0], 32'd2000);
+    end
+    drain("jumps on one queue");
+    for (int i = 0; i < 1500; i++) begin
+      wait_room(6);
+      jumps.push_back(pick_jump());
+      push_event(queues[$urandom_range(3)], ($urandom_range(9) == 0) ? -32'd50 : 32'd2000);
+    end
+    drain("jumps on four queues");
+
+    // queues left above target or dropping across idle periods of 2.5 s and
+    // 4.3 s, some cached and some only in context memory
+    for (int i = 0; i < 200; i++)
+      push_event(queues[4 + i % 3], 32'd1200);
+    drain("before long idle");
+    evict(queues[6]);
+    time_offset += 32'd2_500_000_000;
+    for (int i = 0; i < 300; i++)
+      push_event(queues[4 + i % 4], 32'd1200);
+    drain("after 2.5 s");
+    evict(queues[5]);
+    time_offset += 32'(64'd4_300_000_000);
+    for (int i = 0; i < 300; i++)
+      push_event(queues[4 + i % 4], 32'd1200);
+    drain("after 4.3 s");
+
+    // across the wrap of the time base
+    time_offset = -32'($rtoi($realtime)) - 32'd3000;
+    for (int i = 0; i < 8; i++)
+      mixed.push_back(queues[i]);
+    for (int i = 0; i < 3000; i++) begin
+      wait_room(4);
+      push_event(mixed[$urandom_range(7)], ($urandom_range(19) == 0) ? -32'd10 : 32'd900);
+    end
+    drain("time base wrap");
+    for (int i = 0; i < 8; i++)
+      evict(queues[i]);
+    check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference-model vectors
+  // ---------------------------------------------------------------------------
+  localparam int VECTOR_LIMIT = 131072;
+  logic [127:0] vector_words [0:VECTOR_LIMIT];
+  logic [33:0]  policy_words [0:255];
+
+  task automatic run_case(string name);
+    int          handle;
+    int          count;
+    int unsigned differences;
+    int          functions [$];
+    policy_t     values [$];
+    string       path;
+
+    path   = {"tests/cases/", name, ".pol"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(handle);
+    policy_words = '{default: 'x};
+    $readmemh(path, policy_words);
+
+    path   = {"tests/cases/", name, ".vec"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(handle);
+    foreach (vector_words[i])
+      vector_words[i] = 'x;
+    $readmemh(path, vector_words);
+    if ($isunknown(vector_words[0][31:0]) || vector_words[0][31:0] > VECTOR_LIMIT) begin
+      fail($sformatf("%s holds no event count", path));
+      return;
+    end
+    count       = int'(vector_words[0][31:0]);
+    differences = scoreboard.model_mismatches;
+
+    for (int f = 0; f < 256; f++) begin
+      if ($isunknown(policy_words[f])) begin
+        fail($sformatf("%s.pol has no policy for function %0d", name, f));
+        return;
+      end
+      functions.push_back(f);
+      values.push_back(policy_t'(policy_words[f]));
+    end
+    write_policies(functions, values);
+
+    for (int i = 1; i <= count; i++) begin
+      if ($isunknown(vector_words[i])) begin
+        fail($sformatf("%s.vec word %0d is missing", name, i));
+        break;
+      end
+      wait_room(8);
+      push_fixed(vector_words[i][95:32], vector_words[i][127:96], vector_words[i][1:0], i);
+    end
+    drain(name);
+    $display("vectors %s: %0d events, %0d verdicts where the reference model and the scoreboard differ",
+             name, count, scoreboard.model_mismatches - differences);
+    check_counters(24);
+  endtask
+
+  task automatic test_vectors();
+    string list;
+    string name;
+    int    start;
+
+    if (!$value$plusargs("cases=%s", list)) begin
+      fail("no +cases list");
+      return;
+    end
+    start_block(0);
+    u_context_memory.latency_minimum = 10;
+    u_context_memory.latency_maximum = 96;
+    u_context_memory.ready_percent   = 80;
+    sink_percent    = 85;
+    stall_per_mille = 2;
+    stall_minimum   = 10;
+    stall_maximum   = 100;
+
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        if (name.len() == 0)
+          continue;
+
+        // each case starts from idle queues and default policies
+        if (scoreboard.accepted_total > 0) begin
+          assert_core_reset(0.5);
+          wait_cycles(4);
+          u_context_memory.clear();
+          scoreboard.clear_memory();
+          @(negedge clk);
+          rst_n = 1'b1;
+          wait_core_ready();
+        end
+        run_case(name);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    int      group [$];
+    int      queue;
+    int      events;
+
+    start_block($urandom_range(1));
+    u_ahb.other_percent     = $urandom_range(30);
+    u_ahb.gap_percent       = $urandom_range(40);
+    u_ahb.random_attributes = 1;
+    program_random_policies(0, 64, 30, 8);
+    choose_hot_queues();
+    for (int s = 0; s < 256; s++)
+      hot_tag[s] &= 3;
+    u_context_memory.latency_minimum = $urandom_range(40, 2);
+    u_context_memory.latency_maximum = 96;
+    u_context_memory.ready_percent   = $urandom_range(100, 50);
+    sink_percent    = $urandom_range(100, 60);
+    stall_per_mille = $urandom_range(4);
+    stall_minimum   = 10;
+    stall_maximum   = 300;
+    gap_percent     = $urandom_range(30);
+    for (int t = 0; t < 8; t++)
+      for (int s = 0; s < 4; s++)
+        group.push_back(make_queue(60 + s, t));
+    polling = 1;
+
+    events = 0;
+    while (events < 6000) begin
+      wait_room(6);
+      case ($urandom_range(9))
+        0:       queue = make_queue($urandom_range(255), $urandom_range(3));
+        1, 2:    queue = group[$urandom_range(group.size() - 1)];
+        default: queue = make_queue($urandom_range(255), hot_tag[$urandom_range(255)]);
+      endcase
+      for (int k = $urandom_range(3) == 0 ? $urandom_range(7) : 0; k >= 0; k--) begin
+        if ($urandom_range(199) == 0)
+          jumps.push_back(pick_jump());
+        send(queue);
+        events++;
+      end
+    end
+    drain("random traffic");
+    polling = 0;
+    wait_cycles(200);
+    check_counters(32);
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+  task automatic finish_bench();
+    int unsigned total;
+    total = bench_errors + scoreboard.errors + u_ahb.errors;
+    $display("summary: %0d events, %0d verdicts (%0d pass, %0d mark, %0d drop), %0d discarded by reset",
+             scoreboard.accepted_total, scoreboard.verdict_total, scoreboard.verdict_kinds[0],
+             scoreboard.verdict_kinds[1], scoreboard.verdict_kinds[2], scoreboard.flushed_total);
+    $display("summary: %0d fills, %0d write-backs, longest fill %0d cycles, %0d register transfers",
+             u_context_memory.reads, u_context_memory.writes, u_context_memory.latest_response,
+             u_ahb.completed);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: ports %0d, scoreboard %0d, AHB-Lite %0d", bench_errors, scoreboard.errors, u_ahb.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int unsigned seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, clk_period, hclk_period);
+
+    case (test_name)
+      "workload":     test_workload();
+      "hit_latency":  test_hit_latency();
+      "same_queue":   test_same_queue();
+      "set_conflict": test_set_conflict();
+      "bursts":       test_bursts();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "time_jumps":   test_time_jumps();
+      "vectors":      test_vectors();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdogs
+  // ---------------------------------------------------------------------------
+  // A hang is reported after 20,000 core cycles without an accepted event, a
+  // verdict or a finished register transfer.
+  longint      last_progress  = 0;
+  int unsigned last_activity  = 0;
+  int unsigned last_transfers = 0;
+
+  initial begin
+    forever begin
+      repeat (1000) @(posedge clk);
+      if (scoreboard.accepted_total + scoreboard.verdict_total != last_activity ||
+          u_ahb.completed != last_transfers) begin
+        last_activity  = scoreboard.accepted_total + scoreboard.verdict_total;
+        last_transfers = u_ahb.completed;
+        last_progress  = cycle;
+      end else if (cycle - last_progress > 20000) begin
+        fail($sformatf("watchdog: no event, verdict or register transfer for %0d cycles (%0d events outstanding)",
+                       cycle - last_progress, scoreboard.outstanding.size()));
+        finish_bench();
+      end
+    end
+  end
+
+  initial begin
+    #1_000_000;
+    fail("watchdog: the run did not finish within 1 ms of simulated time");
+    finish_bench();
+  end
+
+endmodule
