@@ -751,6 +751,95 @@ module aqm_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Transfer times by queue
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    longint      accepted;
+    logic [31:0] now;
+    longint      answered;
+    logic [1:0]  verdict;
+  } timing_t;
+
+  longint      response_cycle [int];
+  logic [31:0] accepted_now   [int];
+  timing_t     arriving       [int][$];
+  timing_t     timings        [int][$];
+  bit          timed          [int];
+
+  always @(posedge clk) begin
+    timing_t record;
+    if (evt_valid === 1'b1 && evt_ready === 1'b1 && rst_n === 1'b1) begin
+      accepted_now[evt_data[63:52]] = time_ns;
+      if (timed.exists(evt_data[63:52])) begin
+        record          = '{default: '0};
+        record.accepted = cycle;
+        record.now      = time_ns;
+        arriving[evt_data[63:52]].push_back(record);
+      end
+    end
+    if (vrd_valid === 1'b1 && vrd_ready === 1'b1 && timed.exists(vrd_data[19:8]) &&
+        arriving[vrd_data[19:8]].size() > 0) begin
+      record          = arriving[vrd_data[19:8]].pop_front();
+      record.answered = cycle;
+      record.verdict  = vrd_data[1:0];
+      timings[vrd_data[19:8]].push_back(record);
+    end
+    if (cm_rsp_valid === 1'b1 && cm_rsp_ready === 1'b1)
+      response_cycle[cm_rsp_queue] = cycle;
+  end
+
+  function automatic void track(int queue);
+    timed[queue] = 1;
+    arriving[queue].delete();
+    timings[queue].delete();
+  endfunction
+
+  // Steps to a quarter cycle after each rising edge. An event pushed there is
+  // transferred at the edge that the monitors number as transfer, if evt_ready
+  // is high and nothing else is presented.
+  task automatic push_on_edge(int queue, logic [31:0] sojourn, longint transfer);
+    while (cycle < transfer) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end
+    if (cycle > transfer)
+      fail($sformatf("bench: event of queue 0x%03h placed %0d cycles late", queue, cycle - transfer));
+    push_event(queue, sojourn);
+  endtask
+
+  task automatic wait_response(int queue, string name);
+    for (int count = 0; !response_cycle.exists(queue); count++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      if (count > 1000) begin
+        fail($sformatf("%s: no fill response for queue 0x%03h", name, queue));
+        return;
+      end
+    end
+  endtask
+
+  // Once a queue has left the cache and none of its events is outstanding,
+  // context memory must hold its newest line.
+  function automatic void expect_written_back(int queue, string name);
+    logic [127:0] expected;
+    logic [127:0] seen;
+    expected = scoreboard.line_of(queue);
+    seen     = u_context_memory.line(queue);
+    if (seen !== expected)
+      fail($sformatf("%s: context memory holds %h for evicted queue 0x%03h, expected %h",
+                     name, seen, queue, expected));
+  endfunction
+
+  // Fills every way of the set with queues of the given tags, one miss at a
+  // time, so that no earlier queue of the set stays cached.
+  task automatic flush_set(int set, int tags [$]);
+    foreach (tags[i]) begin
+      push_event(make_queue(set, tags[i]), 32'd0);
+      drain($sformatf("flush of set %0d", set));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Workload
   // ---------------------------------------------------------------------------
   task automatic test_workload();
@@ -906,6 +995,8 @@ module aqm_tb;
 
     $display("hit_latency: longest miss %0d cycles", miss);
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    test_busy_queue();
     check_counters(16);
   endtask
 
@@ -968,7 +1059,204 @@ module aqm_tb;
     evict(disabled);
     evict(busy);
     evict(fresh);
+
+    test_retirement_race();
     check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Retirement against a lookup on the MSHR line
+  // ---------------------------------------------------------------------------
+  // Each queue misses alone, and its second event is placed one edge later
+  // than for the queue before, counted from the fill response. One of them is
+  // then looked up on the first edge that sees the replayed line.
+  task automatic test_retirement_race();
+    int          queues [$];
+    int          queue;
+    int          placed [$];
+    int          replayed;
+    longint      fill;
+    logic [31:0] latest;
+
+    write_policy(function_of(make_queue(65, 6)), make_policy(500, 128, 0, 1));
+    write_policy(function_of(make_queue(92, 6)), make_policy(500, 128, 0, 1));
+    u_context_memory.latency_minimum = 30;
+    u_context_memory.latency_maximum = 30;
+
+    // first event below target, second the first above it
+    replayed = -1;
+    for (int offset = 1; offset <= 28; offset++) begin
+      queue = make_queue(64 + offset, 6);
+      queues.push_back(queue);
+      track(queue);
+      push_event(queue, 32'd100);
+      wait_response(queue, "retirement race");
+      fill = response_cycle[queue];
+      push_on_edge(queue, 32'd2000, fill + offset);
+      drain("retirement race");
+      if (timings[queue].size() == 2) begin
+        placed.push_back(int'(timings[queue][1].accepted - fill));
+        replayed = int'(timings[queue][0].answered - fill);
+      end
+    end
+    if (placed.size() > 0)
+      $display("retirement race: first verdict at fill + %0d cycles, second events at fill + %0d to %0d",
+               replayed, placed[0], placed[$]);
+
+    // one interval later, above target again
+    latest = accepted_now[queues[$]];
+    while (clock_time() - latest < 32'd4200)
+      @(posedge clk);
+    foreach (queues[i])
+      push_event(queues[i], 32'd2000);
+    drain("retirement race, third events");
+    foreach (queues[i])
+      if (timings[queues[i]].size() != 3 || timings[queues[i]][2].verdict !== VERDICT_DROP)
+        fail($sformatf("retirement race, second event at fill + %0d: third event of queue 0x%03h not a drop",
+                       i + 1, queues[i]));
+
+    // the line written back on eviction
+    foreach (queues[i]) begin
+      evict(queues[i]);
+      expect_written_back(queues[i], "retirement race");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One busy queue after its first miss
+  // ---------------------------------------------------------------------------
+  function automatic int latency_of(timing_t record);
+    return int'(record.answered - record.accepted);
+  endfunction
+
+  // Checks the latency of every event accepted from edge from on, and returns
+  // the largest.
+  function automatic int latest_latency(int queue, longint from, int limit, string name);
+    int worst;
+    int misses;
+    worst  = 0;
+    misses = 0;
+    foreach (timings[queue][i]) begin
+      if (timings[queue][i].accepted < from)
+        continue;
+      if (latency_of(timings[queue][i]) > worst)
+        worst = latency_of(timings[queue][i]);
+      if (latency_of(timings[queue][i]) > limit) begin
+        if (misses == 0)
+          fail($sformatf("%s: event of queue 0x%03h accepted at cycle %0d answered after %0d cycles, limit %0d",
+                         name, queue, timings[queue][i].accepted, latency_of(timings[queue][i]), limit));
+        misses++;
+      end
+    end
+    if (misses > 1)
+      fail($sformatf("%s: %0d events of queue 0x%03h over %0d cycles", name, misses, queue, limit));
+    return worst;
+  endfunction
+
+  function automatic string latency_counts(int queue, longint from);
+    int    counts [int];
+    string text;
+    foreach (timings[queue][i])
+      if (timings[queue][i].accepted >= from)
+        counts[latency_of(timings[queue][i])]++;
+    text = "";
+    foreach (counts[latency])
+      text = {text, $sformatf(" %0d at %0d,", counts[latency], latency)};
+    return text.substr(0, text.len() - 2);
+  endfunction
+
+  // Cycles from edge from to the first event after which every latency is
+  // within six cycles.
+  function automatic int drain_point(int queue, longint from);
+    int point;
+    point = -1;
+    foreach (timings[queue][i]) begin
+      if (latency_of(timings[queue][i]) > 6)
+        point = -1;
+      else if (point < 0)
+        point = int'(timings[queue][i].accepted - from);
+    end
+    return point;
+  endfunction
+
+  task automatic test_busy_queue();
+    int     steady;
+    int     saturated;
+    int     worst;
+    int     limit;
+    int     backlog_after_fill;
+    int     backlog_at_end;
+    longint start;
+    longint fill;
+    longint stream_end;
+
+    steady    = make_queue(30, 7);
+    saturated = make_queue(46, 8);
+    write_policy(function_of(steady), make_policy(500, 128, 0, 1));
+    write_policy(function_of(saturated), make_policy(500, 3125, 0, 1));
+    u_context_memory.latency_minimum = 96;
+    u_context_memory.latency_maximum = 96;
+
+    // One event every four cycles. The events parked during the fill drain at
+    // a net one per four cycles, in about 100 cycles, and every later event is
+    // a hit on the MSHR line. Halfway the stream moves one cycle, to the other
+    // edge parity.
+    set_memory(steady, dropping_line(300, 200, 3783, 500));
+    track(steady);
+    start = cycle + 2;
+    for (int i = 0; i < 400; i++)
+      push_on_edge(steady, 32'd2000, start + 4 * i + i / 200);
+    drain("busy queue");
+    fill  = response_cycle[steady];
+    limit = 6;
+    if (timings[steady].size() != 400)
+      fail($sformatf("busy queue: %0d of 400 events timed", timings[steady].size()));
+    worst = latest_latency(steady, fill + 200, limit, "busy queue");
+    $display("busy queue: backlog drained %0d cycles after the fill, latencies after it:%s",
+             drain_point(steady, fill), latency_counts(steady, fill + 200));
+    $display("FIGURE busy_queue_latency_cycles %0d", worst);
+
+    // One event every two cycles, the lookup rate. After the fill the backlog
+    // must stay level, and an accepted event waits only for the events that
+    // hold credits ahead of it, each replayed in two cycles.
+    track(saturated);
+    backlog_after_fill = -1;
+    for (int i = 0; i < 300; i++) begin
+      repeat (2) @(posedge clk);
+      push_event(saturated, 32'd2000);
+      if (backlog_after_fill < 0 && response_cycle.exists(saturated) && cycle >= response_cycle[saturated] + 60)
+        backlog_after_fill = stimulus.size();
+    end
+    backlog_at_end = stimulus.size();
+    stream_end     = cycle;
+    fill           = response_cycle.exists(saturated) ? response_cycle[saturated] : stream_end;
+    limit          = 2 * (peb_depth + 8) + 8;
+    worst = latest_latency(saturated, fill + 20, limit, "queue at the lookup rate");
+    $display("queue at the lookup rate: largest latency after the fill %0d cycles, backlog %0d then %0d events",
+             worst, backlog_after_fill, backlog_at_end);
+    if (backlog_after_fill < 0 || backlog_at_end > backlog_after_fill + 4)
+      fail($sformatf("queue at the lookup rate: events waiting for intake grew from %0d to %0d",
+                     backlog_after_fill, backlog_at_end));
+
+    // at one event per four cycles the backlog of about 50 events drains in
+    // about 200 cycles
+    for (int i = 0; i < 200; i++) begin
+      repeat (4) @(posedge clk);
+      push_event(saturated, 32'd2000);
+    end
+    drain("queue at the lookup rate");
+    limit = 6;
+    worst = latest_latency(saturated, stream_end + 400, limit, "queue at the lookup rate, after the drain");
+    $display("queue at the lookup rate: drained %0d cycles after the stream, largest latency after the drain %0d",
+             drain_point(saturated, stream_end), worst);
+    $display("queue at the lookup rate: latencies after the drain:%s", latency_counts(saturated, stream_end + 400));
+
+    // a cache hit again once idle
+    wait_cycles(100);
+    start = cycle;
+    push_event(saturated, 32'd2000);
+    drain("queue at the lookup rate, alone");
+    void'(latest_latency(saturated, start, limit, "queue at the lookup rate, alone"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1048,7 +1336,134 @@ module aqm_tb;
     drain("set conflicts");
     stall_per_mille = 0;
     sink_percent    = 100;
+
+    test_retirement_writes();
+    test_full_set();
     check_counters(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Retirement write against hit writes of other sets
+  // ---------------------------------------------------------------------------
+  // Each hitting and each retiring queue sits alone in an empty set, so all of
+  // them use the same way SRAM. Hits keep that way busy at every lookup edge
+  // while each retiring queue misses, fills and retires.
+  task automatic test_retirement_writes();
+    int      hitters [$];
+    int      retiring [$];
+    int      functions [$];
+    policy_t values [$];
+    longint  flood_end;
+
+    for (int s = 104; s < 136; s++)
+      hitters.push_back(make_queue(s, 3));
+    for (int s = 160; s < 168; s++)
+      retiring.push_back(make_queue(s, 5));
+    foreach (hitters[i])
+      if (i % 16 == 0 || i == hitters.size() - 1)
+        functions.push_back(function_of(hitters[i]));
+    functions.push_back(function_of(retiring[0]));
+    foreach (functions[i])
+      values.push_back(make_policy(500, 128, 0, 1));
+    write_policies(functions, values);
+    foreach (hitters[i])
+      set_memory(hitters[i], dropping_line(16'(200 + 40 * i), 16'd150, 16'(4633 - 50 * i), 100 + 10 * i));
+    foreach (retiring[i])
+      set_memory(retiring[i], dropping_line(16'(1000 + 300 * i), 16'd900, 16'(2072 - 60 * i), -50));
+    u_context_memory.latency_minimum = 40;
+    u_context_memory.latency_maximum = 96;
+    u_context_memory.ready_percent   = 100;
+    foreach (hitters[i])
+      push_event(hitters[i], 32'd2000);
+    drain("hitting queues");
+
+    // one retiring miss every 240 cycles under a flood of hits
+    foreach (retiring[i]) begin
+      wait_room(3);
+      push_event(retiring[i], 32'd2000);
+      flood_end = cycle + ((i == retiring.size() - 1) ? 540 : 240);
+      while (cycle < flood_end) begin
+        wait_room(3);
+        push_event(hitters[$urandom_range(hitters.size() - 1)], 32'd2000);
+      end
+    end
+    drain("retirement under hits of other sets");
+
+    // later events, then the lines written back
+    foreach (retiring[i]) begin
+      push_event(retiring[i], 32'd2000);
+      push_event(retiring[i], 32'd2000);
+    end
+    drain("retired queues");
+    foreach (retiring[i]) begin
+      evict(retiring[i]);
+      expect_written_back(retiring[i], "retirement under hits of other sets");
+    end
+    foreach (hitters[i]) begin
+      evict(hitters[i]);
+      expect_written_back(hitters[i], "hits during retirements");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fifth queue of a set with every way held by an MSHR
+  // ---------------------------------------------------------------------------
+  // Four older queues fill the set. Four newer ones evict them and hold MSHRs
+  // on all four ways, and the fifth is retried until one retires. Every queue
+  // is above target, so a stale or misdirected write-back changes later
+  // verdicts.
+  task automatic test_full_set();
+    int      older [$];
+    int      newer [$];
+    int      fifth;
+    int      every [$];
+    int      flush [$];
+    int      functions [$];
+    policy_t values [$];
+
+    for (int t = 0; t < 4; t++) begin
+      newer.push_back(make_queue(8'h55, t));
+      older.push_back(make_queue(8'h55, t + 5));
+    end
+    fifth = make_queue(8'h55, 4);
+    every = {newer, older};
+    every.push_back(fifth);
+    foreach (every[i]) begin
+      functions.push_back(function_of(every[i]));
+      values.push_back(make_policy(500, 128, 0, 1));
+      set_memory(every[i], dropping_line(16'(400 + 100 * i), 16'd300, 16'(3277 - 100 * i), 30 * i - 40));
+    end
+    write_policies(functions, values);
+    u_context_memory.latency_minimum = 96;
+    u_context_memory.latency_maximum = 96;
+    u_context_memory.ready_percent   = 100;
+
+    foreach (older[i])
+      push_event(older[i], 32'd2000);
+    drain("older queues of the set");
+
+    // hits on the older queues, then four misses that take every way
+    for (int k = 0; k < 3; k++)
+      foreach (older[i])
+        push_event(older[i], 32'd2000);
+    for (int k = 0; k < 3; k++)
+      foreach (newer[i])
+        push_event(newer[i], 32'd2000);
+
+    // the fifth queue waits, and so does everything behind it
+    for (int k = 0; k < 3; k++)
+      push_event(fifth, 32'd2000);
+    foreach (newer[i])
+      push_event(newer[i], 32'd2000);
+    foreach (older[i])
+      push_event(older[i], 32'd2000);
+    drain("fifth queue of a full set");
+
+    for (int t = 9; t < 13; t++)
+      flush.push_back(t);
+    flush_set(8'h55, flush);
+    foreach (every[i])
+      expect_written_back(every[i], "fifth queue of a full set");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1106,7 +1521,83 @@ module aqm_tb;
       push_event(parked, 32'd2000);
     drain("policy rewrite under parked events");
     expect_policy(function_of(parked), new_policy, "rewritten");
+
+    test_parked_pair();
     check_counters(24);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two parked events of one queue that meet the lower bound
+  // ---------------------------------------------------------------------------
+  // Both events park behind the fill of their queue. The first drops on its
+  // replay, and the second replays two edges later with a now already past the
+  // first one's now + 16 ns. Hits of other queues take every lookup edge.
+  task automatic test_parked_pair();
+    int          counts [8] = '{2000, 4000, 6000, 16000, 16000, 65000, 4000, 6000};
+    int          gaps   [8] = '{60, 60, 60, 20, 40, 20, 80, 40};
+    int          queues [$];
+    int          functions [$];
+    policy_t     values [$];
+    int          set;
+    int          queue;
+    int          drops;
+    int          passes;
+    logic [15:0] rec;
+
+    traffic_pool.delete();
+    for (int s = 0; s < 256; s++)
+      if (s < 8'h90 || s > 8'h97)
+        traffic_pool.push_back(make_queue(s, hot_tag[s]));
+    for (int j = 0; j < 8; j++) begin
+      set   = 8'h90 + j;
+      queue = make_queue(set, hot_tag[set] + 8);
+      while (scoreboard.lines.exists(queue))
+        queue = make_queue(set, (queue >> 8) + 1);
+      queues.push_back(queue);
+      functions.push_back(function_of(queue));
+      values.push_back(make_policy(500, 128, 0, 1));
+    end
+    write_policies(functions, values);
+    foreach (queues[j]) begin
+      rec = 16'($rtoi(65536.0 / $sqrt(real'(counts[j]))));
+      set_memory(queues[j], dropping_line(16'(counts[j]), 16'(counts[j] - 10), rec, -50));
+      track(queues[j]);
+    end
+    u_context_memory.latency_minimum = 96;
+    u_context_memory.latency_maximum = 96;
+    traffic_depth = 3;
+    traffic_on    = 1;
+    wait_cycles(100);
+
+    foreach (queues[j]) begin
+      push_event(queues[j], 32'd2000);
+      while (arriving[queues[j]].size() == 0)
+        @(posedge clk);
+      while (clock_time() - arriving[queues[j]][0].now < 32'(gaps[j]))
+        @(posedge clk);
+      push_event(queues[j], 32'd2000);
+      wait_cycles(200);
+    end
+    traffic_on = 0;
+    drain("parked pairs");
+
+    // both parked, then one more event on the line they left
+    drops  = 0;
+    passes = 0;
+    foreach (queues[j]) begin
+      if (timings[queues[j]].size() != 2 || !response_cycle.exists(queues[j]) ||
+          timings[queues[j]][1].accepted >= response_cycle[queues[j]]) begin
+        fail($sformatf("bench: the second event of queue 0x%03h was not parked behind the fill", queues[j]));
+        continue;
+      end
+      if (timings[queues[j]][1].verdict == VERDICT_DROP)
+        drops++;
+      else
+        passes++;
+      push_event(queues[j], 32'd2000);
+    end
+    drain("parked pairs, later events");
+    $display("parked pairs: second event dropped for %0d queues, passed for %0d", drops, passes);
   endtask
 
   // ---------------------------------------------------------------------------
