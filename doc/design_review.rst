@@ -197,6 +197,7 @@ stall to retries, described in the sapodilla-aqm Specification, section 3.4.
        hit again.
      - Serious
      - A lookup proceeds as a hit on the MSHR line once the fill has returned,
-       when its queue has no parked event and no replay of the queue issued on
-       the preceding edge.
-     - same_queue, workload
+       when its queue has no parked event. One edge behind a replay of its
+       queue it is retried, not parked, so a queue sent one event every four
+       cycles does not keep parking.
+     - hit_latency (busy_queue_latency_cycles 6), same_queue

@@ -273,6 +273,8 @@ b. The forwarded line of its queue has an increment pending, and either
    dropping. In the second case the op might enter dropping and need the
    pending rec_inv_sqrt.
 c. A lookup whose queue's MSHR is retiring (section 4.4).
+d. A lookup whose queue has a filled MSHR and no parked event, one edge after
+   a replay of the same queue (section 4.3).
 
 The head of the event FIFO is never bypassed, and replays of one queue issue
 oldest first, so a retry never reorders a queue. Because the head is never
@@ -344,8 +346,16 @@ line when the pending-event buffer holds no event of the queue and no replay
 of the queue issued on the preceding edge. Its context is the MSHR line, with
 forwarding from every in-flight op of the queue in both phases (D, E1, E2, E3
 and E4), and its result is written into the MSHR line at L+7. The op one edge
-ahead, which is still in S, cannot be forwarded from, and the condition on
-the preceding edge excludes it.
+ahead, which is still in S, cannot be forwarded from, so a lookup one edge
+behind a replay of its queue is retried (reason d of section 3.4). Two edges
+later the replay is in E1 and can be forwarded from.
+
+Such a lookup is retried and not parked. A parked event would replay three
+edges after its lookup, one edge before the next lookup of a queue that sends
+one event every four cycles, and that lookup would park again. The queue
+would then keep parking for as long as its traffic lasts, at 8 or 9 cycles an
+event. With the retry the pattern ends at the first such lookup, and the later
+events of the queue are line hits.
 
 Without this case a queue that receives events more often than its MSHR can
 retire parks every event. It never becomes a hit again after its first miss,

@@ -220,9 +220,12 @@ module aqm_lookup #(
   logic allocate;
   logic accept;
 
+  // A lookup one edge behind a replay of its own queue is retried, not parked.
+  // Parking it would start a replay one edge ahead of the queue's next lookup,
+  // so a queue sent one event every four cycles would never leave the buffer.
   assign mshr_wait  = query_mshr_hit & ~query_retiring
-                    & (~query_filled | query_queue_parked | lookup_after_replay);
-  assign mshr_line  = query_mshr_hit & ~query_retiring & ~mshr_wait;
+                    & (~query_filled | query_queue_parked);
+  assign mshr_line  = query_mshr_hit & ~query_retiring & ~mshr_wait & ~lookup_after_replay;
   assign cache_hit  = ~query_mshr_hit & tag_hit;
   assign cache_miss = ~query_mshr_hit & ~tag_hit;
 
@@ -256,11 +259,16 @@ module aqm_lookup #(
 
   assign touched_way = tag_hit ? hit_way : victim_way;
 
+  // The new tag field is written through constant selects. Yosys turns a
+  // variable part-select here into a shift with a negative offset, and
+  // Verilator reads that as zero for every way but way 0.
   always_comb begin
     tag_word_next        = tag_word;
     tag_word_next[22:20] = plru_touch(plru, touched_way);
-    if (allocate) begin
-      tag_word_next[5*victim_way +: 5] = {1'b1, queue[11:8]};
+    for (int w = 0; w < 4; w++) begin
+      if (allocate & victim_select[w]) begin
+        tag_word_next[5*w +: 5] = {1'b1, queue[11:8]};
+      end
     end
   end
 
