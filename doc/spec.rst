@@ -390,9 +390,11 @@ so a missed event gives its compute slot to a replay and takes none from the
 next event. The rate of one verdict every two cycles therefore holds as long
 as MSHRs and pending-event entries do not run out. Section 10.5 estimates
 their occupancy. An event that arrives behind a miss of its own queue is
-parked as well, so the rate is stated for one parked event in eight. A
-workload that sends each queue in bursts parks more and runs slower, and its
-rate is reported without a goal.
+parked as well, so the rate is stated for one parked event in eight. That
+ratio belongs to a PEB_DEPTH of 16 and scales with the depth. At a depth
+from 8 to 32 the rate holds for one parked event in 128 / PEB_DEPTH events
+(one in about 9.1 at a depth of 14). A workload that sends each queue in
+bursts parks more and runs slower, and its rate is reported without a goal.
 
 5 Credits, verdicts and counters
 ================================

@@ -606,8 +606,8 @@ module aqm_tb;
     end
   endtask
 
-  // Queue pools for a one-in-eight miss rate: one resident queue in each set,
-  // which tree pseudo-LRU keeps while other queues pass through that set.
+  // Queue pools for a steady miss rate: one resident queue in each set, which
+  // tree pseudo-LRU keeps while other queues pass through that set.
   int hot_tag  [256];
   int cold_tag [256];
 
@@ -633,6 +633,20 @@ module aqm_tb;
     cold_tag[set] = (cold_tag[set] + 1) % 15;
     tag           = (hot_tag[set] + 1 + cold_tag[set]) & 15;
     return make_queue(set, tag);
+  endfunction
+
+  // Cold draws are dealt from a shuffled deck of 128 holding peb_depth misses.
+  // Independent draws would leave the window ratio about 3% wide at one sigma,
+  // and the 10% check would then fail now and then under a reseeded $urandom.
+  bit miss_deck [$];
+
+  function automatic bit draw_miss();
+    if (miss_deck.size() == 0) begin
+      for (int i = 0; i < 128; i++)
+        miss_deck.push_back(i < int'(peb_depth));
+      miss_deck.shuffle();
+    end
+    return miss_deck.pop_front();
   endfunction
 
   // Cycles per accepted event between the accepted events first and last.
@@ -846,8 +860,9 @@ module aqm_tb;
     int unsigned first;
     int unsigned last;
     int unsigned fills;
-    int unsigned events;
     real         measured;
+    real         drawn_ratio;
+    real         miss_ratio;
 
     start_block(0);
     program_random_policies(0, 256, 25, 6);
@@ -863,27 +878,42 @@ module aqm_tb;
     drain("workload warm-up");
     wait_cycles(200);
 
-    // steady state with one miss in eight
+    // steady state, one miss in 8 x 16 / PEB_DEPTH events
+    drawn_ratio = 128.0 / real'(peb_depth);
+    miss_deck.delete();
     polling = 1;
     first   = scoreboard.accepted_total + 1000;
     last    = first + 8000;
-    fills   = u_context_memory.reads;
-    events  = scoreboard.accepted_total;
-    while (scoreboard.accepted_total + stimulus.size() + 1 < last + 200) begin
-      wait_room(6);
-      send(($urandom_range(7) == 0) ? cold_queue() : hot_queue());
-    end
-    drain("workload");
+    fork
+      begin
+        while (scoreboard.accepted_total + stimulus.size() + 1 < last + 200) begin
+          wait_room(6);
+          send(draw_miss() ? cold_queue() : hot_queue());
+        end
+        drain("workload");
+      end
+      begin
+        while (scoreboard.accepted_total < first)
+          @(posedge clk);
+        fills = u_context_memory.reads;
+        while (scoreboard.accepted_total < last)
+          @(posedge clk);
+        fills = u_context_memory.reads - fills;
+      end
+    join
     polling = 0;
-    fills  = u_context_memory.reads - fills;
-    events = scoreboard.accepted_total - events;
     wait_cycles(300);
 
-    measured = rate(first, last);
-    $display("workload: %0d events, %0d fills (one in %0.1f), %0d counter reads under load",
-             events, fills, real'(events) / real'(fills > 0 ? fills : 1), poll_reads);
+    // rate and miss ratio over the window
+    measured   = rate(first, last);
+    miss_ratio = real'(last - first) / real'(fills > 0 ? fills : 1);
+    $display("workload: %0d events, %0d fills (one in %0.2f, drawn one in %0.2f at PEB_DEPTH %0d), %0d counter reads under load",
+             last - first, fills, miss_ratio, drawn_ratio, peb_depth, poll_reads);
     $display("FIGURE cycles_per_verdict %0.3f", measured);
+    $display("FIGURE workload_events_per_miss %0.2f", miss_ratio);
     $display("FIGURE counter_read_latency_cycles %0d", poll_latency);
+    if (fills == 0 || miss_ratio < 0.9 * drawn_ratio || miss_ratio > 1.1 * drawn_ratio)
+      fail($sformatf("workload: one fill in %0.2f events, drawn one in %0.2f", miss_ratio, drawn_ratio));
     check_counters(24);
   endtask
 
