@@ -259,9 +259,9 @@ module aqm_lookup #(
 
   assign touched_way = tag_hit ? hit_way : victim_way;
 
-  // The new tag field is written through constant selects. Yosys turns a
-  // variable part-select here into a shift with a negative offset, and
-  // Verilator reads that as zero for every way but way 0.
+  // Write the new tag field through constant selects. Yosys turns a variable
+  // part-select into a select at a negative offset, which a Verilator build
+  // of the netlist reads as zero for every way other than way 0.
   always_comb begin
     tag_word_next        = tag_word;
     tag_word_next[22:20] = plru_touch(plru, touched_way);
