@@ -65,29 +65,38 @@ module aqm_evt_fifo #(
     logic [1:0]  read_pointer_q;
     logic [1:0]  write_pointer_q;
     logic [2:0]  count_q;
-    logic        storage_empty;
+    logic        pop_q;
     logic        push;
-    logic        pop;
     logic [2:0]  count_next;
 
-    assign storage_empty = (count_q == 3'd0);
+    // The timestamp field carries the sojourn from here on. Now is fixed at
+    // acceptance, so the sojourn is too, and no later stage subtracts.
+    logic [63:0] intake_event;
 
-    // Head selection, bypass when empty
-    assign head_valid = !storage_empty | accepted;
-    assign head_event = storage_empty ? data_q : event_q[read_pointer_q];
-    assign head_now   = storage_empty ? time_q : now_q[read_pointer_q];
+    assign intake_event = {data_q[63:32], time_q - data_q[31:0]};
 
-    assign pop  = head_pop & !storage_empty;
-    assign push = accepted & !(head_pop & storage_empty);
+    // Every accepted event is written, also one that is bypassed to the head,
+    // so the storage write never waits for the pop decision.
+    assign push = accepted;
 
     always_ff @(posedge clk) begin
         if (push) begin
-            event_q[write_pointer_q] <= data_q;
+            event_q[write_pointer_q] <= intake_event;
             now_q[write_pointer_q]   <= time_q;
         end
     end
 
-    assign count_next = count_q + {2'd0, push} - {2'd0, pop};
+    // A pop is registered and applied one edge late. Until then the head
+    // moves to the next entry through the pop flag.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            pop_q <= 1'b0;
+        end else begin
+            pop_q <= head_pop;
+        end
+    end
+
+    assign count_next = count_q + {2'd0, push} - {2'd0, pop_q};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -95,11 +104,22 @@ module aqm_evt_fifo #(
             write_pointer_q <= 2'd0;
             count_q         <= 3'd0;
         end else begin
-            read_pointer_q  <= read_pointer_q + {1'b0, pop};
+            read_pointer_q  <= read_pointer_q + {1'b0, pop_q};
             write_pointer_q <= write_pointer_q + {1'b0, push};
             count_q         <= count_next;
         end
     end
+
+    // Head selection, bypass when empty
+    logic [1:0] head_pointer;
+    logic       storage_empty;
+
+    assign head_pointer  = read_pointer_q + {1'b0, pop_q};
+    assign storage_empty = (count_q == {2'd0, pop_q});
+
+    assign head_valid = !storage_empty | accepted;
+    assign head_event = storage_empty ? intake_event : event_q[head_pointer];
+    assign head_now   = storage_empty ? time_q : now_q[head_pointer];
 
     // -------------------------------------------------------------------------
     // Credit pools
@@ -129,21 +149,24 @@ module aqm_evt_fifo #(
     // -------------------------------------------------------------------------
     // Ready decision
     // -------------------------------------------------------------------------
-    // Ready is decided one edge ahead from registers only. While ready_q is
-    // high an event may be taken at this edge that is not counted yet, so it
-    // is assumed taken. An event taken at the next edge enters storage one
-    // edge after that, and pops still to come are not counted.
+    // Ready is decided one edge ahead. While ready_q is high an event may be
+    // taken at this edge that is not counted yet, so it is assumed taken. An
+    // event taken at the next edge enters storage one edge after that, and
+    // pops still to come are not counted. The pop of this edge reaches
+    // count_q one edge late, so it only selects between two prepared results.
     logic [CREDIT_WIDTH-1:0] verdict_claimed;
     logic [CREDIT_WIDTH-1:0] counter_claimed;
+    logic [2:0]              count_claimed;
     logic                    room;
     logic                    credits_free;
 
     assign verdict_claimed = verdict_used_next + CREDIT_WIDTH'(ready_q);
     assign counter_claimed = counter_used_next + CREDIT_WIDTH'(ready_q);
 
-    assign room         = (count_next + {2'd0, ready_q}) <= 3'd3;
-    assign credits_free = (verdict_claimed < CREDIT_WIDTH'(CREDITS))
-                        & (counter_claimed < CREDIT_WIDTH'(CREDITS));
+    assign count_claimed = count_next + {2'd0, ready_q};
+    assign room          = head_pop ? (count_claimed <= 3'd4) : (count_claimed <= 3'd3);
+    assign credits_free  = (verdict_claimed < CREDIT_WIDTH'(CREDITS))
+                         & (counter_claimed < CREDIT_WIDTH'(CREDITS));
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -10,7 +10,8 @@ module aqm_law #(
   input  logic                   reset_n,
   input  logic                   slot_odd,
 
-  // Lookup in stage S
+  // Lookup in stage S, and the queue of the next lookup
+  input  logic [11:0]            head_queue,
   input  logic [63:0]            lookup_event,
   input  logic [31:0]            lookup_now,
   input  logic [33:0]            lookup_policy,
@@ -60,17 +61,18 @@ module aqm_law #(
   // Constants
   // ---------------------------------------------------------------------------
   localparam logic [31:0] INTERVAL_LIMIT = 32'd2097120;
+  localparam logic [32:0] AHEAD_SPAN     = {1'b0, INTERVAL_LIMIT};
   localparam logic [31:0] BOUND_STEP     = 32'd16;
   localparam logic [1:0]  VERDICT_PASS   = 2'd0;
   localparam logic [1:0]  VERDICT_MARK   = 2'd1;
   localparam logic [1:0]  VERDICT_DROP   = 2'd2;
   localparam int          STAGES         = 5;
 
-  // A stored time counts as ahead of now only within the largest interval
-  function automatic logic is_ahead(input logic [31:0] time_value, input logic [31:0] now_value);
-    logic [31:0] distance;
-    distance = time_value - now_value;
-    return (distance != 32'd0) && (distance <= INTERVAL_LIMIT);
+  // A stored time counts as ahead of now only within the largest interval,
+  // so every after() test is a window of the time circle. The window is
+  // given by the compares against its two ends and whether it wraps past 0.
+  function automatic logic in_window(input logic past_low, input logic before_high, input logic wrap);
+    return wrap ? (past_low | before_high) : (past_low & before_high);
   endfunction
 
   function automatic logic [113:0] with_increment(input logic [113:0] line,
@@ -86,14 +88,16 @@ module aqm_law #(
   // ---------------------------------------------------------------------------
   // Pipeline registers D, E1, E2, E3, E4 (index 0 to 4)
   // ---------------------------------------------------------------------------
-  logic                   pipe_valid   [STAGES];
-  logic                   pipe_line_op [STAGES];
-  logic [INDEX_WIDTH-1:0] pipe_index   [STAGES];
-  logic [1:0]             pipe_way     [STAGES];
-  logic [11:0]            pipe_queue   [STAGES];
-  logic [113:0]           pipe_line    [STAGES];
-  logic                   pipe_pending [STAGES];
-  logic                   pipe_source  [STAGES];
+  logic                   pipe_valid      [STAGES];
+  logic                   pipe_line_op    [STAGES];
+  logic [INDEX_WIDTH-1:0] pipe_index      [STAGES];
+  logic [1:0]             pipe_way        [STAGES];
+  logic [11:0]            pipe_queue      [STAGES];
+  logic [113:0]           pipe_line       [STAGES];
+  logic                   pipe_pending    [STAGES];
+  logic                   pipe_source     [STAGES];
+  logic [31:0]            pipe_bound_low  [STAGES];
+  logic                   pipe_bound_wrap [STAGES];
 
   logic [15:0]            rec_e4;
   logic [31:0]            drop_next_e4;
@@ -117,56 +121,67 @@ module aqm_law #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage S: op of this slot
+  // Stage S: same-queue ops in flight
   // ---------------------------------------------------------------------------
-  logic [63:0]  op_event;
-  logic [31:0]  op_now;
-  logic         op_law_enable;
-  logic [11:0]  op_queue;
-  logic [113:0] op_line;
+  // The lookup and the replay each get their own compares. A shared set
+  // behind the slot multiplexer would put the replay issue register on the
+  // path of the lookup accept, which pops the event FIFO.
+  logic [11:0]       lookup_queue;
+  logic [11:0]       replay_queue;
+  logic [STAGES-1:0] head_match;
+  logic [STAGES-1:0] head_select;
+  logic [STAGES-1:0] replay_match;
+  logic [STAGES-1:0] lookup_blocked;
+  logic [STAGES-1:0] replay_blocked;
+  logic [STAGES-1:0] lookup_select;
+  logic [STAGES-1:0] replay_select;
+  logic              replay_retry;
 
-  assign op_event      = slot_odd ? lookup_event : replay_event;
-  assign op_now        = slot_odd ? lookup_now : replay_now;
-  assign op_law_enable = slot_odd ? lookup_policy[33] : replay_policy[33];
-  assign op_queue      = op_event[63:52];
-  assign op_line       = slot_odd ? lookup_line : replay_line;
+  assign lookup_queue = lookup_event[63:52];
+  assign replay_queue = replay_event[63:52];
 
-  // Youngest in-flight op of the same queue. A miss never finds one, because
-  // a queue with ops in flight keeps its way or its MSHR, so the victim line
-  // passes unchanged.
-  logic         forward_match [STAGES];
-  logic         forward_hit;
-  logic [113:0] forward_line;
-  logic         forward_pending;
+  // A pending line holds only the lower bound of drop_next. The op can be
+  // decided from it only while dropping and past the bound, else it retries.
+  // The bound is ahead of now when now lies in the window from bound - I_MAX
+  // up to the bound. The low end of the window travels with the line, so
+  // that now, which arrives late, meets only two compares.
+  logic [31:0] bound [STAGES];
 
   always_comb begin
-    forward_hit     = 1'b0;
-    forward_line    = '0;
-    forward_pending = 1'b0;
-    for (int k = STAGES - 1; k >= 0; k--) begin
-      forward_match[k] = pipe_valid[k] & (pipe_queue[k] == op_queue);
-      if (forward_match[k]) begin
-        forward_hit     = 1'b1;
-        forward_line    = current_line[k];
-        forward_pending = current_pending[k];
+    for (int k = 0; k < STAGES; k++) begin
+      bound[k]          = pipe_line[k][63:32];
+      replay_match[k]   = pipe_valid[k] & (pipe_queue[k] == replay_queue);
+      lookup_blocked[k] = current_pending[k]
+                        & (~pipe_line[k][112]
+                           | ~in_window(lookup_now >= pipe_bound_low[k], lookup_now < bound[k], pipe_bound_wrap[k]));
+      replay_blocked[k] = current_pending[k]
+                        & (~pipe_line[k][112]
+                           | ~in_window(replay_now >= pipe_bound_low[k], replay_now < bound[k], pipe_bound_wrap[k]));
+    end
+  end
+
+  // Youngest first, stage D being the youngest. A miss never finds a match,
+  // because a queue with ops in flight keeps its way or its MSHR, so the
+  // victim line passes unchanged.
+  always_comb begin
+    for (int k = 0; k < STAGES; k++) begin
+      head_select[k]   = head_match[k];
+      replay_select[k] = replay_match[k];
+      for (int younger = 0; younger < k; younger++) begin
+        head_select[k]   = head_select[k] & ~head_match[younger];
+        replay_select[k] = replay_select[k] & ~replay_match[younger];
       end
     end
   end
 
-  // A pending line holds only the lower bound of drop_next. The op can be
-  // decided from it only while dropping and past the bound, else it retries.
-  logic retry_pending;
+  assign lookup_retry_pending = lookup_policy[33] & |(lookup_select & lookup_blocked);
+  assign replay_retry         = replay_policy[33] & |(replay_select & replay_blocked);
+  assign replay_accept        = ~slot_odd & replay_valid & ~replay_retry;
 
-  assign retry_pending = forward_hit & forward_pending & op_law_enable
-                       & (~forward_line[112] | ~is_ahead(forward_line[63:32], op_now));
-
-  assign lookup_retry_pending = retry_pending;
-  assign replay_accept        = ~slot_odd & replay_valid & ~retry_pending;
-
-  // Victim exclusion and line-hit ordering for the lookup
+  // Victim exclusion for the lookup
   logic [7:0] lookup_set;
 
-  assign lookup_set = lookup_event[59:52];
+  assign lookup_set = lookup_queue[7:0];
 
   always_comb begin
     busy_ways = 4'b0000;
@@ -176,6 +191,52 @@ module aqm_law #(
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Stage S: op of this slot
+  // ---------------------------------------------------------------------------
+  logic [63:0]       op_event;
+  logic [31:0]       op_now;
+  logic [33:0]       op_policy;
+  logic [113:0]      op_line;
+  logic [STAGES-1:0] forward_select;
+  logic              forward_hit;
+  logic [113:0]      forward_line;
+  logic              forward_pending;
+  logic [32:0]       forward_bound_low;
+
+  assign op_event       = slot_odd ? lookup_event : replay_event;
+  assign op_now         = slot_odd ? lookup_now : replay_now;
+  assign op_policy      = slot_odd ? lookup_policy : replay_policy;
+  assign op_line        = slot_odd ? lookup_line : replay_line;
+  assign forward_select = slot_odd ? lookup_select : replay_select;
+
+  always_comb begin
+    forward_line      = '0;
+    forward_pending   = 1'b0;
+    forward_bound_low = '0;
+    for (int k = 0; k < STAGES; k++) begin
+      forward_line      = forward_line | ({114{forward_select[k]}} & current_line[k]);
+      forward_pending   = forward_pending | (forward_select[k] & current_pending[k]);
+      forward_bound_low = forward_bound_low | ({33{forward_select[k]}} & {pipe_bound_wrap[k], pipe_bound_low[k]});
+    end
+  end
+
+  assign forward_hit = |forward_select;
+
+  // Stage D terms that need no context line. The event FIFO has put the
+  // sojourn in place of the timestamp.
+  logic [31:0] op_sojourn;
+  logic [15:0] op_interval;
+  logic [31:0] op_bound;
+  logic [32:0] op_ahead_high;
+  logic [23:0] op_recent_low;
+
+  assign op_sojourn    = op_event[31:0];
+  assign op_interval   = op_policy[31:16];
+  assign op_bound      = op_now + BOUND_STEP;
+  assign op_ahead_high = {1'b0, op_now} + AHEAD_SPAN;
+  assign op_recent_low = {1'b0, op_now[31:9]} - {8'd0, op_interval};
 
   // ---------------------------------------------------------------------------
   // Stage S register
@@ -189,6 +250,15 @@ module aqm_law #(
   logic [33:0]            s_policy;
   logic [113:0]           s_line;
   logic                   s_pending;
+  logic                   s_below_target;
+  logic [31:0]            s_first_above_new;
+  logic [31:0]            s_bound;
+  logic [32:0]            s_bound_low;
+  logic [32:0]            s_inherited_bound_low;
+  logic [31:0]            s_ahead_high;
+  logic                   s_ahead_wrap;
+  logic [31:0]            s_recent_low;
+  logic                   s_recent_wrap;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -199,17 +269,41 @@ module aqm_law #(
   end
 
   always_ff @(posedge clk) begin
-    s_line_op <= slot_odd ? lookup_line_op : 1'b1;
-    s_index   <= slot_odd ? lookup_index : replay_mshr_index;
-    s_way     <= lookup_way;
-    s_event   <= op_event;
-    s_now     <= op_now;
-    s_policy  <= slot_odd ? lookup_policy : replay_policy;
-    s_line    <= forward_hit ? forward_line : op_line;
-    s_pending <= forward_hit & forward_pending;
+    s_line_op             <= slot_odd ? lookup_line_op : 1'b1;
+    s_index               <= slot_odd ? lookup_index : replay_mshr_index;
+    s_way                 <= lookup_way;
+    s_event               <= op_event;
+    s_now                 <= op_now;
+    s_policy              <= op_policy;
+    s_line                <= forward_hit ? forward_line : op_line;
+    s_pending             <= forward_pending;
+    s_inherited_bound_low <= forward_bound_low;
+    s_below_target        <= op_sojourn[31] | (op_sojourn < {16'd0, op_policy[15:0]});
+    s_first_above_new     <= op_now + {11'd0, op_interval, 5'd0};
+    s_bound               <= op_bound;
+    s_bound_low           <= {1'b0, op_bound} - AHEAD_SPAN;
+    s_ahead_high          <= op_ahead_high[31:0];
+    s_ahead_wrap          <= op_ahead_high[32];
+    s_recent_low          <= {op_recent_low[22:0], op_now[8:0]};
+    s_recent_wrap         <= op_recent_low[23] | op_ahead_high[32];
   end
 
-  assign lookup_after_replay = s_valid & (s_event[63:52] == lookup_event[63:52]);
+  assign lookup_after_replay = s_valid & (s_event[63:52] == lookup_queue);
+
+  // The ops that the next lookup meets in D to E4 are now in S to E3, so its
+  // queue compares are made in the cycle before the lookup edge.
+  always_comb begin
+    head_match[0] = s_valid & (s_event[63:52] == head_queue);
+    for (int k = 1; k < STAGES; k++) begin
+      head_match[k] = pipe_valid[k-1] & (pipe_queue[k-1] == head_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_odd) begin
+      lookup_select <= head_select;
+    end
+  end
 
   assign stage_event  = s_event;
   assign stage_now    = s_now;
@@ -220,8 +314,6 @@ module aqm_law #(
   // Stage D: law decision
   // ---------------------------------------------------------------------------
   logic [11:0]  s_queue;
-  logic [31:0]  s_timestamp;
-  logic [15:0]  target_ns;
   logic [15:0]  interval;
   logic         ecn_enable;
   logic         law_enable;
@@ -234,8 +326,6 @@ module aqm_law #(
   logic         above;
 
   assign s_queue      = s_event[63:52];
-  assign s_timestamp  = s_event[31:0];
-  assign target_ns    = s_policy[15:0];
   assign interval     = s_policy[31:16];
   assign ecn_enable   = s_policy[32];
   assign law_enable   = s_policy[33];
@@ -256,22 +346,19 @@ module aqm_law #(
   assign s_current_line    = s_resolve ? with_increment(s_line, rec_e4, drop_next_e4) : s_line;
   assign s_current_pending = s_pending & ~s_resolve;
 
-  // Sojourn and time comparisons
-  logic [31:0] sojourn;
-  logic        below_target;
+  // Time windows prepared in S. Ahead of now is the window after now up to
+  // now + I_MAX, and recent widens it down to 16 intervals before now.
   logic        first_above_passed;
   logic        drop_next_ahead;
-  logic [31:0] since_drop_next;
+  logic        drop_next_near;
   logic        recent;
   logic [15:0] delta;
   logic [15:0] count_incremented;
 
-  assign sojourn            = s_now - s_timestamp;
-  assign below_target       = sojourn[31] | (sojourn < {16'd0, target_ns});
-  assign first_above_passed = ~is_ahead(first_above, s_now);
-  assign drop_next_ahead    = is_ahead(drop_next, s_now);
-  assign since_drop_next    = s_now - drop_next;
-  assign recent             = drop_next_ahead | (since_drop_next < {7'd0, interval, 9'd0});
+  assign drop_next_near     = drop_next <= s_ahead_high;
+  assign first_above_passed = ~in_window(first_above > s_now, first_above <= s_ahead_high, s_ahead_wrap);
+  assign drop_next_ahead    = in_window(drop_next > s_now, drop_next_near, s_ahead_wrap);
+  assign recent             = in_window(drop_next > s_recent_low, drop_next_near, s_recent_wrap);
   assign delta              = count - last_count;
   assign count_incremented  = (count == 16'hffff) ? count : count + 16'd1;
 
@@ -288,8 +375,8 @@ module aqm_law #(
   logic [15:0] rec_next;
   logic [31:0] drop_next_next;
 
-  assign ok_to_drop       = ~below_target & above & first_above_passed;
-  assign first_above_next = (~below_target & ~above) ? s_now + {11'd0, interval, 5'd0} : first_above;
+  assign ok_to_drop       = ~s_below_target & above & first_above_passed;
+  assign first_above_next = (~s_below_target & ~above) ? s_first_above_new : first_above;
 
   assign drop_in_dropping = dropping & ok_to_drop & ~drop_next_ahead;
   assign drop_on_entry    = ~dropping & ok_to_drop;
@@ -311,7 +398,7 @@ module aqm_law #(
 
   assign last_count_next = drop_on_entry ? count_next : last_count;
   assign rec_next        = drop ? (newton_next ? rec_inv_sqrt : 16'hffff) : s_current_line[111:96];
-  assign drop_next_next  = drop ? s_now + BOUND_STEP : s_current_line[63:32];
+  assign drop_next_next  = drop ? s_bound : s_current_line[63:32];
 
   // New line, unchanged while the law is disabled
   logic [113:0] d_line_next;
@@ -325,7 +412,7 @@ module aqm_law #(
       d_line_next[95:80]  = last_count_next;
       d_line_next[111:96] = rec_next;
       d_line_next[112]    = ok_to_drop;
-      d_line_next[113]    = ~below_target;
+      d_line_next[113]    = ~s_below_target;
     end
   end
 
@@ -362,21 +449,27 @@ module aqm_law #(
   end
 
   always_ff @(posedge clk) begin
-    pipe_line_op[0] <= s_line_op;
-    pipe_index[0]   <= s_index;
-    pipe_way[0]     <= s_way;
-    pipe_queue[0]   <= s_queue;
-    pipe_line[0]    <= d_line_next;
-    pipe_pending[0] <= drop | s_current_pending;
-    pipe_source[0]  <= drop;
+    pipe_line_op[0]    <= s_line_op;
+    pipe_index[0]      <= s_index;
+    pipe_way[0]        <= s_way;
+    pipe_queue[0]      <= s_queue;
+    pipe_line[0]       <= d_line_next;
+    pipe_pending[0]    <= drop | s_current_pending;
+    pipe_source[0]     <= drop;
+    // An op that met a pending line never drops, else it would have retried,
+    // so the pending flag of S picks the bound without waiting for drop.
+    pipe_bound_low[0]  <= s_pending ? s_inherited_bound_low[31:0] : s_bound_low[31:0];
+    pipe_bound_wrap[0] <= s_pending ? s_inherited_bound_low[32] : s_bound_low[32];
     for (int k = 1; k < STAGES; k++) begin
-      pipe_line_op[k] <= pipe_line_op[k-1];
-      pipe_index[k]   <= pipe_index[k-1];
-      pipe_way[k]     <= pipe_way[k-1];
-      pipe_queue[k]   <= pipe_queue[k-1];
-      pipe_line[k]    <= current_line[k-1];
-      pipe_pending[k] <= current_pending[k-1];
-      pipe_source[k]  <= pipe_source[k-1];
+      pipe_line_op[k]    <= pipe_line_op[k-1];
+      pipe_index[k]      <= pipe_index[k-1];
+      pipe_way[k]        <= pipe_way[k-1];
+      pipe_queue[k]      <= pipe_queue[k-1];
+      pipe_line[k]       <= current_line[k-1];
+      pipe_pending[k]    <= current_pending[k-1];
+      pipe_source[k]     <= pipe_source[k-1];
+      pipe_bound_low[k]  <= pipe_bound_low[k-1];
+      pipe_bound_wrap[k] <= pipe_bound_wrap[k-1];
     end
   end
 

@@ -278,6 +278,7 @@ module sapodilla_aqm #(
     .clk                  (clk),
     .reset_n              (reset_n),
     .slot_odd             (slot_odd),
+    .head_queue           (head_event[63:52]),
     .lookup_event         ({lookup_queue, head_event[51:0]}),
     .lookup_now           (lookup_now),
     .lookup_policy        (policy_rdata),
