@@ -28,7 +28,7 @@ in the following table.
 =============================  ==================  =====================================
 Quantity                       Value               Note
 =============================  ==================  =====================================
-PEB_DEPTH                      16                  Set from the trial synthesis (8 to 32)
+PEB_DEPTH                      14                  Set from the trial synthesis (8 to 32)
 MSHRs                          PEB_DEPTH
 Pending-event buffer entries   PEB_DEPTH
 Verdict FIFO entries           PEB_DEPTH + 8
@@ -233,6 +233,12 @@ W      L+7    Line write into the way (hit) or into the MSHR line
 The multiplies are radix-4 Booth multipliers with trees of 4:2 compressors, as
 in Design and Implementation of Multiplication Circuit in RV32IM Processor,
 section 2. Each takes one new operation per cycle.
+
+The event FIFO computes the sojourn (now - timestamp) when it takes an event,
+so the FIFO, the stage registers and the pending-event entries carry the
+sojourn in place of the timestamp. Stage S also prepares now + I_ns, now + 16
+and the ends of the windows used by after() and by the re-entry test, so that
+stage D holds only compares and multiplexers.
 
 3.3 Same-queue forwarding
 -------------------------

@@ -3,7 +3,7 @@
 // Per-queue active queue manager, top level
 // -----------------------------------------------------------------------------
 module sapodilla_aqm #(
-  parameter int PEB_DEPTH = 16
+  parameter int PEB_DEPTH = 14
 ) (
   // Clocks and resets
   input  logic         clk,
