@@ -1,0 +1,7 @@
+run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
+01,working tree,detailed placement (stand-in),6800,-236.7,-4.03,,,,,01_flow_bringup.rst
+02,working tree (PEB 16),synthesis,52843,,,,,,7260,02_trial_synthesis.rst
+02,423bfbc (PEB 14),synthesis,49260,,,,,,6764,02_trial_synthesis.rst
+03,working tree (PEB 16),detailed placement,52843,-296.5,-167.0,,0.0995,,15720,03_first_placement.rst
+03,working tree (PEB 16),placement setup repair,52843,-190.3,-103.9,,,,15728,03_first_placement.rst
+04,2d594d0 (PEB 16),detailed placement,55078,-155.7,-3.69,,,,,04_stage_s_d_restructure.rst
