@@ -1,0 +1,158 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build flow of the sapodilla_aqm block
+# -----------------------------------------------------------------------------
+
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+BUILD     := $(CURDIR)/build/flow
+STAMPS    := $(BUILD)/stamps
+REPORTS   := $(BUILD)/reports
+RESULTS   := $(BUILD)/orfs/results/asap7/sapodilla_aqm/base
+STAGE     := $(PYTHON) flow/stage.py --stamps $(STAMPS)
+
+.PHONY: all ci bench unit vectors model libs synth do-synth floorplan place do-place place-repair do-place-repair flow-check \
+        signoff-early clean-flow
+all: place
+
+# =============================================================================
+# Design sources
+# =============================================================================
+# The flow runs on a stub under build/flow/stub until every file that
+# design.json lists exists (RTL=stub or RTL=design forces either).
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MISSING      := $(filter-out $(wildcard $(DESIGN_FILES)),$(DESIGN_FILES))
+RTL          ?= $(if $(MISSING),stub,design)
+
+ifeq ($(RTL),design)
+VERILOG_FILES := $(addprefix $(CURDIR)/,$(DESIGN_FILES))
+else
+VERILOG_FILES := $(BUILD)/stub/aqm_stub.sv
+endif
+SDC_FILE      := $(CURDIR)/constraints/func.sdc
+
+# =============================================================================
+# Aged libraries
+# =============================================================================
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+KIT_SS_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(VT_FLAVOURS),$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+AGED_LIBS   := $(foreach lib,$(KIT_SS_LIBS),$(BUILD)/lib/$(subst _SS_,_SS_aged_,$(notdir $(lib:.gz=))))
+MACRO_LIBS  := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_256x34,$(KIT_LIB_DIR)/$(macro).lib)
+AGING       := 1.06
+
+libs:
+	@$(STAGE) libs --text "$(AGING)" --inputs flow/age_liberty.py $(KIT_SS_LIBS) --outputs $(AGED_LIBS) -- \
+	  $(PYTHON) flow/age_liberty.py --scale $(AGING) --out $(BUILD)/lib $(KIT_SS_LIBS)
+
+# =============================================================================
+# ORFS driver
+# =============================================================================
+# The platform overwrites DONT_USE_CELLS, LIB_FILES and MAKE_TRACKS, so they
+# go on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(BUILD)/orfs \
+                 NUM_CORES=$(NUM_CORES) \
+                 VERILOG_FILES="$(VERILOG_FILES)" \
+                 SDC_FILE=$(SDC_FILE) \
+                 LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" \
+                 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+                 MAKE_TRACKS=$(CURDIR)/flow/tracks.tcl \
+                 FLOW_REPORTS=$(REPORTS)
+
+ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+OPENROAD_RUN := env $(ORFS_SETTINGS) RESULTS_DIR=$(RESULTS) PROJECT=$(CURDIR) \
+                PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+synth: libs
+	@$(STAGE) synth --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/libs $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/cell_count.tcl \
+	  --outputs $(RESULTS)/1_synth.odb $(REPORTS)/synth_cells.rpt -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	mkdir -p $(REPORTS)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(OPENROAD_RUN) flow/cell_count.tcl
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+FLOORPLAN_SCRIPTS := flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/macros.tcl \
+                     flow/pins.tcl flow/tapcell.tcl flow/power_grid.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/synth $(FLOORPLAN_SCRIPTS) $(SDC_FILE) flow/config.mk \
+	  --outputs $(RESULTS)/2_floorplan.odb -- $(ORFS) do-floorplan
+
+# =============================================================================
+# Placement
+# =============================================================================
+place: floorplan
+	@$(STAGE) place --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/floorplan $(SDC_FILE) flow/config.mk flow/connect_supplies.tcl flow/set_rc.tcl \
+	    flow/open_placed.tcl flow/timing_report.tcl \
+	  --outputs $(RESULTS)/3_place.odb $(REPORTS)/place_timing.rpt -- $(MAKE) --no-print-directory do-place
+
+do-place:
+	$(ORFS) do-place
+	$(OPENROAD_RUN) flow/timing_report.tcl
+
+# Setup repair after detailed placement (ORFS step 3_6) takes about as long as
+# placement, so CI stops before it. Its result becomes the placed database.
+place-repair: place
+	@$(STAGE) place-repair --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/place flow/connect_supplies.tcl \
+	  --outputs $(RESULTS)/3_6_place_repair_timing.odb $(REPORTS)/place_repair_timing.rpt -- $(MAKE) --no-print-directory do-place-repair
+
+do-place-repair:
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	TIMING_REPORT=place_repair_timing.rpt $(OPENROAD_RUN) flow/timing_report.tcl
+
+# =============================================================================
+# Checks of the placed block (CI)
+# =============================================================================
+flow-check: place
+	$(OPENROAD_RUN) flow/check_placed.tcl
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory signoff-early
+
+signoff-early:
+	signoff run signoff/sapodilla_aqm.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# =============================================================================
+# Function: testbench, mutants and protocol models
+# =============================================================================
+SIGNOFF_CONFIG := signoff/sapodilla_aqm.toml
+
+bench: libs
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+
+unit:
+	sh tests/unit/run_increment.sh
+	sh tests/unit/run_periph.sh
+
+vectors:
+	$(PYTHON) model/aqm_reference.py --self-test
+	$(PYTHON) model/make_vectors.py --out tests/cases
+
+model:
+	$(MAKE) -C model
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+ci: bench flow-check
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)

@@ -1,0 +1,11 @@
+# -----------------------------------------------------------------------------
+# set_rc.tcl
+# Layer resistance and capacitance for estimates
+# -----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

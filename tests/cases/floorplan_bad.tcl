@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# floorplan_bad.tcl
+# Placed database broken against the floorplan targets
+# -----------------------------------------------------------------------------
+# Reads the placed database named by GOOD_DB, breaks one rule of each kind
+# and writes BAD_DB, on which check_floorplan.tcl must fail.
+
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# way 1 mirrored
+foreach inst [$block getInsts] {
+    if {[string match u_way1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        $inst setPlacementStatus FIRM
+        set way1 $inst
+    }
+}
+
+# a cell inside the way 1 halo
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        set box [$way1 getBBox]
+        $inst setLocation [expr {[$box xMax] + $dbu / 2}] [$box yMin]
+        break
+    }
+}
+
+# an event pin on the east side
+set pin [lindex [[$block findBTerm evt_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+set die [$block getDieArea]
+odb::dbBox_create $pin $layer [expr {[$die xMax] - 240}] 20000 [$die xMax] 20024
+
+# a supply strap on a reserved M7 track
+set vdd [$block findNet VDD]
+set strap [odb::dbSWire_create $vdd ROUTED]
+set reserved [expr {16 + 2 * 64 + 100 * 192}]
+odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] [expr {$reserved - 16}] 10000 [expr {$reserved + 16}] 30000 STRIPE
+
+write_db $::env(BAD_DB)
