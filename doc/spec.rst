@@ -520,8 +520,9 @@ with wait states.
 
 The outline is a 1.4:1 rectangle, wider than tall, sized for 52% utilization
 of standard cells and macros over the core at the trial synthesis. The die is
-exactly 1.4:1 and the core is inset 2 um on each side. The outline is
-recomputed from the trial synthesis cell area (section 10.1).
+exactly 1.4:1 and the core is inset 2 um on each side, rounded up to the site
+and row grid (2.052 um east and west, 2.160 um north and south). The outline
+is recomputed from the synthesized cell area at every run (section 10.1).
 
 The macros stand in a row flush with the south edge, so that the band north
 of them carries the logic across the whole width. Pins face the logic that
@@ -540,8 +541,12 @@ u_way2                              105     MY           East, channel B
 u_way3                              139     R0           West, channel B
 ==================================  ======  ===========  ========================
 
-The west channel is 19 um wide and holds the counter engine and the lookup
-issue. Channels A and B are 17 um wide and hold each pair's tag compare, half
+The table's x positions are for a core of 196 um. The flow keeps the order,
+orientation and widths and scales the free space between columns to the real
+core width, which gave channels of 20.4 um (west) and 18.3 um (A and B) on a
+core of 203.8 um. Gaps narrower than 5 um lose their rows, so no short row
+piece is left without a strap above it. The west channel holds the counter
+engine and the lookup issue. Channels A and B are 17 um wide and hold each pair's tag compare, half
 of the select and the write-data drivers. u_way1 and u_way2 stand 4.28 um
 apart, which leaves room for both 2 um halos. The control law sits in the
 north band above the ways, the event and verdict FIFOs in the north-west
@@ -555,12 +560,16 @@ edge, AHB-Lite, the time base, clocks and resets on the north edge, and the
 test ports on the south edge.
 
 Signals route on M1 to M7 and power on M8 and M9 only. M1 and M2 carry the
-follow-pin rails. M9 straps run north-south and M8 straps east-west, with via
-stacks down to M2 in the rows and to M4 over each macro. Every M9 strap is a
-block pin. One M7 track in three, index 2 modulo 3 from the track origin, is
-kept free of every block shape, via stacks included, for the chip's
-host-interface buses. The flow removes those tracks from the router's grid and
-lowers the global-route capacity of M7 to two thirds.
+follow-pin rails. M9 straps (1.2 um wide at a pitch of 5.376 um) run
+north-south and reach the rails through single-column via stacks. M8 straps
+run east-west over the SRAM row only, with via stacks to the macros' M4 pins.
+M8 is parallel to the M2 rails, so an M8 strap over the rows would cut the
+rails of the other net beneath it off from M9. Every M9 strap is a block pin.
+One M7 track in three, index 2 modulo 3 from the track origin, is kept free of
+every block shape, via stacks included, for the chip's host-interface buses.
+The flow builds the M7 routing grid from the other two tracks of every three,
+so the router and its global-route capacity see only those, and the via
+stacks are placed on that grid.
 
 clk enters at the middle of the north edge. A trunk on M6 and M7 feeds leaf
 buffers spread over the logic, and clock nets above the leaf level use only
