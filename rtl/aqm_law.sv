@@ -20,6 +20,7 @@ module aqm_law #(
   input  logic [1:0]             lookup_way,
   input  logic [INDEX_WIDTH-1:0] lookup_index,
   input  logic [113:0]           lookup_line,
+  input  logic [113:0]           lookup_victim_line,
   output logic                   lookup_retry_pending,
   output logic                   lookup_after_replay,
   output logic [3:0]             busy_ways,
@@ -178,20 +179,6 @@ module aqm_law #(
   assign replay_retry         = replay_policy[33] & |(replay_select & replay_blocked);
   assign replay_accept        = ~slot_odd & replay_valid & ~replay_retry;
 
-  // Victim exclusion for the lookup
-  logic [7:0] lookup_set;
-
-  assign lookup_set = lookup_queue[7:0];
-
-  always_comb begin
-    busy_ways = 4'b0000;
-    for (int k = 0; k < STAGES; k += 2) begin
-      if (pipe_valid[k] & ~pipe_line_op[k] & (pipe_queue[k][7:0] == lookup_set)) begin
-        busy_ways[pipe_way[k]] = 1'b1;
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Stage S: op of this slot
   // ---------------------------------------------------------------------------
@@ -223,6 +210,12 @@ module aqm_law #(
   end
 
   assign forward_hit = |forward_select;
+
+  // The victim line is zero unless the lookup misses, and a miss never has
+  // a forwarding match.
+  logic victim_merge;
+
+  assign victim_merge = slot_odd & ~|lookup_select;
 
   // Stage D terms that need no context line. The event FIFO has put the
   // sojourn in place of the timestamp.
@@ -275,7 +268,7 @@ module aqm_law #(
     s_event               <= op_event;
     s_now                 <= op_now;
     s_policy              <= op_policy;
-    s_line                <= forward_hit ? forward_line : op_line;
+    s_line                <= (forward_hit ? forward_line : op_line) | ({114{victim_merge}} & lookup_victim_line);
     s_pending             <= forward_pending;
     s_inherited_bound_low <= forward_bound_low;
     s_below_target        <= op_sojourn[31] | (op_sojourn < {16'd0, op_policy[15:0]});
@@ -289,6 +282,31 @@ module aqm_law #(
   end
 
   assign lookup_after_replay = s_valid & (s_event[63:52] == lookup_queue);
+
+  // Victim exclusion for the lookup. The hit ops that the lookup meets in
+  // D, E2 and E4 are in S, E1 and E3 in the cycle before the lookup edge.
+  logic [7:0] head_set;
+  logic [3:0] busy_ways_next;
+
+  assign head_set = head_queue[7:0];
+
+  always_comb begin
+    busy_ways_next = 4'b0000;
+    if (s_valid & ~s_line_op & (s_event[59:52] == head_set)) begin
+      busy_ways_next[s_way] = 1'b1;
+    end
+    for (int k = 1; k < STAGES - 1; k += 2) begin
+      if (pipe_valid[k] & ~pipe_line_op[k] & (pipe_queue[k][7:0] == head_set)) begin
+        busy_ways_next[pipe_way[k]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_odd) begin
+      busy_ways <= busy_ways_next;
+    end
+  end
 
   // The ops that the next lookup meets in D to E4 are now in S to E3, so its
   // queue compares are made in the cycle before the lookup edge.

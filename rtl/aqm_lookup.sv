@@ -55,6 +55,7 @@ module aqm_lookup #(
   output logic [1:0]             lookup_way,
   output logic [INDEX_WIDTH-1:0] lookup_index,
   output logic [113:0]           lookup_line,
+  output logic [113:0]           lookup_victim_line,
 
   // Miss command
   output logic                   command_valid,
@@ -152,6 +153,7 @@ module aqm_lookup #(
   logic [1:0]  tag_held_way;
   logic [22:0] tag_held_word;
   logic        tag_forward;
+  logic        tag_forward_next;
   logic [22:0] tag_word;
   logic [3:0]  way_valid;
   logic [3:0]  way_match;
@@ -163,9 +165,19 @@ module aqm_lookup #(
   assign queue = lookup_queue;
   assign set   = queue[7:0];
 
-  // The tag word of a same-set lookup two edges back is not yet written
-  assign tag_forward = tag_held & (tag_held_set == set);
-  assign tag_word    = tag_forward ? tag_held_word : tag_rdata[22:0];
+  // The tag word of a same-set lookup two edges back is not yet written.
+  // The set compare is made on the next head before the lookup edge.
+  assign tag_forward_next = tag_held & (tag_held_set == head_queue[7:0]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_forward <= 1'b0;
+    end else if (!slot_odd) begin
+      tag_forward <= tag_forward_next;
+    end
+  end
+
+  assign tag_word = tag_forward ? tag_held_word : tag_rdata[22:0];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -235,21 +247,28 @@ module aqm_lookup #(
   assign accept         = lookup_compute | park | allocate;
   assign head_pop       = accept;
 
-  // Context of the op, or the victim line for an allocation
-  logic [3:0]   select_way;
-  logic [113:0] way_line;
+  // Context of the op, and the victim line for an allocation. The victim
+  // choice settles last, so its line is kept apart and merged into the S
+  // register at the final level.
+  logic [3:0]   victim_take;
+  logic [113:0] hit_line;
 
-  assign select_way = tag_hit ? way_match : victim_select;
+  assign victim_take = victim_select & {4{~query_mshr_hit & ~tag_hit}};
 
-  assign way_line = ({114{select_way[0]}} & way_rdata[0][113:0])
-                  | ({114{select_way[1]}} & way_rdata[1][113:0])
-                  | ({114{select_way[2]}} & way_rdata[2][113:0])
-                  | ({114{select_way[3]}} & way_rdata[3][113:0]);
+  assign hit_line = ({114{way_match[0]}} & way_rdata[0][113:0])
+                  | ({114{way_match[1]}} & way_rdata[1][113:0])
+                  | ({114{way_match[2]}} & way_rdata[2][113:0])
+                  | ({114{way_match[3]}} & way_rdata[3][113:0]);
+
+  assign lookup_victim_line = ({114{victim_take[0]}} & way_rdata[0][113:0])
+                            | ({114{victim_take[1]}} & way_rdata[1][113:0])
+                            | ({114{victim_take[2]}} & way_rdata[2][113:0])
+                            | ({114{victim_take[3]}} & way_rdata[3][113:0]);
 
   assign lookup_line_op = query_mshr_hit;
   assign lookup_way     = hit_way;
   assign lookup_index   = query_mshr_index;
-  assign lookup_line    = query_mshr_hit ? query_line[113:0] : way_line;
+  assign lookup_line    = query_mshr_hit ? query_line[113:0] : hit_line;
 
   // ---------------------------------------------------------------------------
   // Tag word read-modify-write

@@ -22,8 +22,8 @@ module aqm_miss #(
     input  logic [11:0]            cm_rsp_queue,
     input  logic [127:0]           cm_rsp_data,
 
-    // S-stage query
-    input  logic [11:0]            query_queue,
+    // S-stage query, compared against the next lookup's queue
+    input  logic [11:0]            next_queue,
     output logic                   query_mshr_hit,
     output logic [INDEX_WIDTH-1:0] query_mshr_index,
     output logic                   query_filled,
@@ -303,36 +303,60 @@ module aqm_miss #(
     // =========================================================================
     // S-stage query
     // =========================================================================
-    logic [7:0]       query_set;
-    logic [3:0]       query_tag;
-    logic [DEPTH-1:0] query_set_match;
+    // The compares take the queue at the head of the event FIFO in the cycle
+    // before the lookup edge and are registered at that edge. They are made
+    // against the MSHR state after the edge, which takes in an allocation
+    // landing there. No MSHR is freed on an even edge.
+    logic [7:0]       next_set;
+    logic [3:0]       next_tag;
+    logic             command_set_match;
+    logic             command_tag_match;
+    logic [DEPTH-1:0] next_set_match;
+    logic [DEPTH-1:0] next_match;
+    logic [3:0]       next_way_held;
     logic [DEPTH-1:0] query_match;
 
-    assign query_set = query_queue[7:0];
-    assign query_tag = query_queue[11:8];
+    assign next_set          = next_queue[7:0];
+    assign next_tag          = next_queue[11:8];
+    assign command_set_match = command_queue[7:0] == next_set;
+    assign command_tag_match = command_queue[11:8] == next_tag;
 
     always_comb begin
+        next_way_held = '0;
         for (int m = 0; m < DEPTH; m++) begin
-            query_set_match[m] = mshr_valid[m] && mshr_set[m] == query_set;
-            query_match[m]     = query_set_match[m] && mshr_tag[m] == query_tag;
+            if (mshr_allocate[m]) begin
+                next_set_match[m] = command_set_match;
+                next_match[m]     = command_set_match && command_tag_match;
+                if (command_set_match)
+                    next_way_held = next_way_held | 4'(4'b0001 << command_way);
+            end else begin
+                next_set_match[m] = mshr_valid_next[m] && mshr_set[m] == next_set;
+                next_match[m]     = next_set_match[m] && mshr_tag[m] == next_tag;
+                if (next_set_match[m])
+                    next_way_held = next_way_held | 4'(4'b0001 << mshr_way[m]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!slot_odd) begin
+            query_match    <= next_match;
+            query_mshr_hit <= |next_match;
+            query_way_held <= next_way_held;
         end
     end
 
     always_comb begin
         query_mshr_index = '0;
         query_line       = '0;
-        query_way_held   = '0;
         for (int m = 0; m < DEPTH; m++) begin
             if (query_match[m]) begin
                 query_mshr_index = query_mshr_index | INDEX_WIDTH'(m);
                 query_line       = query_line | mshr_line[m];
             end
-            if (query_set_match[m])
-                query_way_held = query_way_held | 4'(4'b0001 << mshr_way[m]);
         end
     end
 
-    assign query_mshr_hit     = |query_match;
     assign query_filled       = |(query_match & mshr_filled);
     assign query_retiring     = retire_valid && |(query_match & retire_select);
     assign query_queue_parked = |(query_match & mshr_parked);

@@ -89,14 +89,15 @@ module aqm_miss_request_queue #(
     // Port registers
     // =========================================================================
     logic head_valid;
-    logic load;
     logic pop;
     logic pop_write;
     logic data_clock;
 
+    // A request is loaded only into an empty port register, so cm_req_ready
+    // reaches the valid flop alone. The cost is one idle cycle after every
+    // transfer.
     assign head_valid = count != '0;
-    assign load       = !cm_req_valid || cm_req_ready;
-    assign pop        = load && head_valid;
+    assign pop        = !cm_req_valid && head_valid;
     assign pop_write  = pop && entry_write[read_pointer];
 
     always_ff @(posedge clk) begin
@@ -105,8 +106,7 @@ module aqm_miss_request_queue #(
             cm_req_write <= 1'b0;
             cm_req_queue <= '0;
         end else begin
-            if (load)
-                cm_req_valid <= head_valid;
+            cm_req_valid <= cm_req_valid ? !cm_req_ready : head_valid;
             if (pop) begin
                 cm_req_write <= entry_write[read_pointer];
                 cm_req_queue <= entry_queue[read_pointer];
@@ -132,8 +132,6 @@ module aqm_miss_request_queue #(
     assign count_pushed        = count + (POINTER_WIDTH + 1)'(push_count);
     assign buffer_count_pushed = buffer_count + (BUFFER_WIDTH + 1)'(push_victim);
 
-    // cm_req_ready arrives late from the east edge. Every sum is formed first
-    // and the pop only selects between results.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             write_pointer        <= '0;
@@ -152,8 +150,8 @@ module aqm_miss_request_queue #(
         end
     end
 
-    // Room for one more miss after this edge. Pops are left out to keep
-    // cm_req_ready off this path, which makes the result conservative.
+    // Room for one more miss after this edge. Pops are left out, which makes
+    // the result conservative.
     assign room_next = (count_pushed <= (POINTER_WIDTH + 1)'(DEPTH - 2))
                     && (buffer_count_pushed < (BUFFER_WIDTH + 1)'(BUFFERS));
 

@@ -173,6 +173,7 @@ module sapodilla_aqm #(
   logic [1:0]             lookup_way;
   logic [INDEX_WIDTH-1:0] lookup_index;
   logic [113:0]           lookup_line;
+  logic [113:0]           lookup_victim_line;
 
   logic                   command_valid;
   logic                   command_allocate;
@@ -227,6 +228,7 @@ module sapodilla_aqm #(
     .lookup_way           (lookup_way),
     .lookup_index         (lookup_index),
     .lookup_line          (lookup_line),
+    .lookup_victim_line   (lookup_victim_line),
     .command_valid        (command_valid),
     .command_allocate     (command_allocate),
     .command_mshr_index   (command_mshr_index),
@@ -287,6 +289,7 @@ module sapodilla_aqm #(
     .lookup_way           (lookup_way),
     .lookup_index         (lookup_index),
     .lookup_line          (lookup_line),
+    .lookup_victim_line   (lookup_victim_line),
     .lookup_retry_pending (lookup_retry_pending),
     .lookup_after_replay  (lookup_after_replay),
     .busy_ways            (busy_ways),
@@ -335,7 +338,7 @@ module sapodilla_aqm #(
     .cm_rsp_queue         (cm_rsp_queue),
     .cm_rsp_data          (cm_rsp_data),
     .cm_rsp_ready         (cm_rsp_ready),
-    .query_queue          (lookup_queue),
+    .next_queue           (head_event[63:52]),
     .query_mshr_hit       (query_mshr_hit),
     .query_mshr_index     (query_mshr_index),
     .query_filled         (query_filled),
