@@ -15,7 +15,11 @@ given in the sapodilla-aqm Specification, section 2.
 
 Every input is captured into a register next to its pin and every output is
 driven from a register, apart from the gating of the three ready outputs
-described in section 5. The ports are listed in the following table.
+described in section 5 and the verdict port's vrd_ready. vrd_ready advances
+the verdict FIFO in the cycle it is sampled, because a registered vrd_ready
+would either drop vrd_valid for a cycle after every transfer, which leaves no
+headroom over the sustained rate, or add a cycle to the hit latency. Its paths
+meet the 530 ps budget. The ports are listed in the following table.
 
 ================  ===  =====  =====  =====  =================================================
 Name              Dir  Width  Clock  Side   Description
@@ -129,13 +133,15 @@ The hit latency is counted in clk edges from the edge that transfers an event
 to the edge that transfers its verdict. It is at most 6 for an event whose
 queue is cached (a hit) when the event FIFO is empty, vrd_ready is high and
 time_ns advances one per nanosecond. The sustained rate is one verdict every
-two clk cycles with up to one miss in eight events and fills that return
-within 96 cycles.
+two clk cycles with up to one miss in 128 / PEB_DEPTH events (one in 9.1 at
+the PEB_DEPTH of 14) and fills that return within 96 cycles.
 
 3.3 Context memory
 ------------------
 
-Requests leave in the order the block issues them. The peer must perform them
+Requests leave in the order the block issues them, at most one every two
+cycles, because cm_req_ready is captured into a single register and a request
+is loaded only into an empty port register. The peer must perform them
 in the order it accepts them, so that a read returns the line of the last
 write to that queue accepted before it. A write-back has no response. A fill
 read gets exactly one response, which may come back in any order relative to
