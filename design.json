@@ -75,7 +75,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=time_jumps",
-      "+test=vectors +cases=credits,time_jump,same_queue,set_conflict,workload,bursts",
+      "+test=vectors +cases=credits,time_jump,same_queue,set_conflict,workload,bursts,intervals",
       "+test=vectors +cases=law_corners",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -617,6 +617,7 @@ set_conflict  2,480   2,346   36    98      Sixteen queues of each of two sets
 workload      6,512   6,211   82    219     512 cached queues, about one miss in eight
 bursts        4,000   3,976   3     21      Bursts of eight events per queue
 credits       176     175     0     1       More events to one uncached queue than entries
+intervals     1,352   761     142   449     Random intervals over the stored range, drops
 ============  ======  ======  ====  ======  ================================================
 
 The count ceiling needs one event for each of 65,535 drops at the minimum

@@ -577,6 +577,59 @@ def case_credits():
     return trace
 
 
+# -----------------------------------------------------------------------------
+# intervals
+# -----------------------------------------------------------------------------
+def interval_policies(pick):
+    """Half of the intervals are uniform over the stored range, half log-uniform."""
+    words = []
+    for function in range(FUNCTIONS):
+        if function % 2 == 0:
+            interval = pick.randint(128, 0xFFFF)
+        else:
+            interval = min(0xFFFF, int(128 * 2 ** pick.uniform(0, 9)))
+        target = pick.choice((0, 300, 1000, 5000, 20000))
+        ecn = 1 if pick.random() < 0.25 else 0
+        law = 0 if pick.random() < 1 / 32 else 1
+        words.append(encode_policy(target, interval, ecn, law))
+    return words
+
+
+def case_intervals():
+    pick = random.Random(10)
+    words = interval_policies(pick)
+    trace = Trace("intervals", words, seed=11)
+
+    # Every drop is framed by an event shortly before drop_next, which must
+    # pass, so an increment wrong in either direction changes a verdict.
+    def drops(queue, sojourn, number):
+        for _ in range(number):
+            ahead = trace.unwrapped(trace.context(queue).drop_next) - trace.last_now
+            trace.jump_by(pick.randint(1, max(1, ahead - 1)))
+            trace.send(queue, sojourn)
+            trace.next_drop(queue, sojourn)
+
+    for function in pick.sample(range(FUNCTIONS), 64):
+        queue = queue_of(function, pick.randrange(16))
+        target = words[function] & 0xFFFF
+        sojourn = target + pick.randint(1, 3000)
+        if not trace.policy_enabled(queue):
+            trace.shadow(queue)
+
+        # enter at count 1, then drops down through the large rec_inv_sqrt values
+        trace.enter_dropping(queue, sojourn)
+        drops(queue, sojourn, pick.randint(2, 8))
+
+        # leave and re-enter while recent, which starts from count - last_count
+        trace.leave_dropping(queue, target)
+        trace.send(queue, sojourn)
+        trace.jump_to(trace.unwrapped(trace.context(queue).first_above))
+        trace.send(queue, sojourn)
+        drops(queue, sojourn, pick.randint(1, 4))
+        trace.leave_dropping(queue, target)
+    return trace
+
+
 CASES = {
     "law_corners": case_law_corners,
     "time_jump": case_time_jump,
@@ -585,6 +638,7 @@ CASES = {
     "workload": case_workload,
     "bursts": case_bursts,
     "credits": case_credits,
+    "intervals": case_intervals,
 }
 
 

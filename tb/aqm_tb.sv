@@ -1369,12 +1369,41 @@ module aqm_tb;
 
     test_retirement_writes();
     test_full_set();
+    test_hit_write_exclusion();
     check_counters(16);
   endtask
 
   // ---------------------------------------------------------------------------
   // Retirement write against hit writes of other sets
   // ---------------------------------------------------------------------------
+  // The hits fill every lookup edge, so their verdicts leave two cycles apart
+  // and a skipped lookup edge shows as a gap of four. A retirement cannot be
+  // refused before its fill has been taken and its replay has written the
+  // line, seven edges after an odd edge, so the skip after 16 refusals cannot
+  // leave a gap before fill + 8 + 32.
+  localparam int REFUSALS_BEFORE_SKIP = 16;
+
+  task automatic check_refusal_skips(int hitters [$], longint fills [$]);
+    longint answered [$];
+    longint gap;
+    foreach (hitters[i])
+      foreach (timings[hitters[i]][j])
+        answered.push_back(timings[hitters[i]][j].answered);
+    answered.sort();
+    foreach (fills[f]) begin
+      if (fills[f] < 0)
+        continue;
+      gap = -1;
+      for (int j = 0; j + 1 < answered.size() && gap < 0; j++)
+        if (answered[j] >= fills[f] && answered[j + 1] - answered[j] > 2)
+          gap = answered[j] + 2 - fills[f];
+      $display("retirement under hits: first skipped lookup %0d cycles after fill %0d", gap, f);
+      if (gap >= 0 && gap < 8 + 2 * REFUSALS_BEFORE_SKIP)
+        fail($sformatf("retirement under hits: lookup edge skipped %0d cycles after the fill of retiring queue %0d",
+                       gap, f));
+    end
+  endtask
+
   // Each hitting and each retiring queue sits alone in an empty set, so all of
   // them use the same way SRAM. Hits keep that way busy at every lookup edge
   // while each retiring queue misses, fills and retires.
@@ -1384,6 +1413,7 @@ module aqm_tb;
     int      functions [$];
     policy_t values [$];
     longint  flood_end;
+    longint  fills [$];
 
     for (int s = 104; s < 136; s++)
       hitters.push_back(make_queue(s, 3));
@@ -1408,6 +1438,8 @@ module aqm_tb;
     drain("hitting queues");
 
     // one retiring miss every 240 cycles under a flood of hits
+    foreach (hitters[i])
+      track(hitters[i]);
     foreach (retiring[i]) begin
       wait_room(3);
       push_event(retiring[i], 32'd2000);
@@ -1416,8 +1448,10 @@ module aqm_tb;
         wait_room(3);
         push_event(hitters[$urandom_range(hitters.size() - 1)], 32'd2000);
       end
+      fills.push_back(response_cycle.exists(retiring[i]) ? response_cycle[retiring[i]] : -1);
     end
     drain("retirement under hits of other sets");
+    check_refusal_skips(hitters, fills);
 
     // later events, then the lines written back
     foreach (retiring[i]) begin
@@ -1494,6 +1528,68 @@ module aqm_tb;
     flush_set(8'h55, flush);
     foreach (every[i])
       expect_written_back(every[i], "fifth queue of a full set");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Victim choice against pending hit writes
+  // ---------------------------------------------------------------------------
+  // Three queues hold three ways of an empty set and a held fill holds the
+  // fourth. Hits on the three cached queues on consecutive lookup edges leave
+  // no way allocatable, so the miss behind them must wait. Each round puts a
+  // different cached queue second, because the ways they occupy are not known.
+  task automatic test_hit_write_exclusion();
+    int      functions [$];
+    policy_t values [$];
+    int      order [3][3] = '{'{1, 0, 2}, '{2, 1, 0}, '{0, 2, 1}};
+    int      set;
+    int      cached [$];
+    int      holder;
+    int      missing;
+    int      flush [$];
+
+    for (int tag = 0; tag < 12; tag++) begin
+      functions.push_back(function_of(make_queue(8'hE0, tag)));
+      values.push_back(make_policy(500, 128, 0, 1));
+    end
+    write_policies(functions, values);
+    u_context_memory.latency_minimum = 10;
+    u_context_memory.latency_maximum = 40;
+    u_context_memory.ready_percent   = 100;
+
+    for (int round = 0; round < 3; round++) begin
+      set = 8'hE0 + round;
+      cached.delete();
+      for (int tag = 0; tag < 3; tag++) begin
+        cached.push_back(make_queue(set, tag));
+        push_event(cached[tag], 32'd100);
+        drain("exclusion set-up");
+      end
+      wait_cycles(60);
+
+      // the fourth way waits for a fill
+      holder  = make_queue(set, 3);
+      missing = make_queue(set, 4);
+      u_context_memory.hold(holder);
+      push_event(holder, 32'd100);
+      wait_cycles(30);
+
+      // three hit writes in flight, then the miss
+      for (int i = 0; i < 3; i++)
+        push_event(cached[order[round][i]], 32'd2000);
+      push_event(missing, 32'd2000);
+      wait_cycles(60);
+      u_context_memory.end_holds();
+      drain("miss behind pending hit writes");
+
+      for (int tag = 5; tag < 9; tag++)
+        flush.push_back(tag);
+      flush_set(set, flush);
+      flush.delete();
+      foreach (cached[i])
+        expect_written_back(cached[i], "miss behind pending hit writes");
+      expect_written_back(holder, "miss behind pending hit writes");
+      expect_written_back(missing, "miss behind pending hit writes");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1761,6 +1857,80 @@ module aqm_tb;
 
     stop_traffic("core reset");
     check_counters(24);
+    test_stale_fills();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fills that match a queue held before
+  // ---------------------------------------------------------------------------
+  // Before a core reset the reused queue misses behind index other misses,
+  // whose fills are held and then sent during the sweep. After the sweep it
+  // misses first, with index - 1 misses behind it, and a newcomer misses
+  // last. The reused queue's fill is placed on the edges just after the
+  // newcomer's transfer, for both lookup parities. It belongs to the reused
+  // queue alone, so the newcomer, whose line is idle, must pass where the
+  // reused queue's line drops. The reused queue alternates between two sets
+  // because the one of the last round is still cached when this round starts.
+  localparam int STALE_OFFSETS = 3;
+
+  task automatic stale_fill_round(int index, int offset, int parity);
+    int     earlier [$];
+    int     reused;
+    int     newcomer;
+    longint transfer;
+
+    reused   = make_queue(8'h60 + parity, index % 16);
+    newcomer = make_queue(8'h62, index % 16);
+    for (int i = 0; i < index; i++)
+      earlier.push_back(make_queue(8'h80 + i, 1));
+    u_context_memory.latency_minimum = 2;
+    u_context_memory.latency_maximum = 8;
+    u_context_memory.ready_percent   = 100;
+    wait_cycles(60);
+
+    // before the reset
+    foreach (earlier[i]) begin
+      u_context_memory.hold(earlier[i]);
+      push_event(earlier[i], 32'd100);
+    end
+    push_event(reused, 32'd100);
+    wait_cycles(2 * index + 40);
+    assert_core_reset(0.5);
+    wait_cycles(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_context_memory.end_holds();
+    wait_core_ready();
+
+    // after the sweep, with the reused queue's line about to drop
+    set_memory(reused, dropping_line(16'd20, 16'd10, 16'd14654, -50));
+    set_memory(newcomer, '0);
+    earlier.delete();
+    for (int i = 0; i + 1 < index; i++)
+      earlier.push_back(make_queue(8'h90 + i, 2));
+    if (index == 0)
+      push_event(make_queue(8'h90, 2), 32'd100);
+    u_context_memory.hold(reused);
+    push_event(reused, 32'd6000);
+    foreach (earlier[i]) begin
+      u_context_memory.hold(earlier[i]);
+      push_event(earlier[i], 32'd100);
+    end
+    transfer = cycle + 2 * index + ((index == 0) ? 80 : 12);
+    if (((transfer - release_cycle) & 1) != parity)
+      transfer++;
+    u_context_memory.hold(reused, transfer + offset);
+    push_on_edge(newcomer, 32'd6000, transfer);
+    wait_cycles(offset + 20);
+    u_context_memory.end_holds();
+    drain($sformatf("fill of a reused queue, %0d misses ahead, offset %0d", index, offset));
+  endtask
+
+  task automatic test_stale_fills();
+    for (int index = 0; index < int'(peb_depth); index++)
+      for (int offset = 1; offset <= STALE_OFFSETS; offset++)
+        for (int parity = 0; parity < 2; parity++)
+          stale_fill_round(index, offset, parity);
   endtask
 
   // ---------------------------------------------------------------------------

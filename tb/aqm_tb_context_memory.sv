@@ -33,6 +33,7 @@ module aqm_tb_context_memory (
   } response_t;
 
   logic [127:0] memory [int];
+  longint       held_until [int];
   response_t    waiting [$];
   response_t    presented;
   bit           presenting;
@@ -51,6 +52,20 @@ module aqm_tb_context_memory (
 
   function automatic int outstanding();
     return waiting.size() + (presenting ? 1 : 0);
+  endfunction
+
+  // A held queue's response is not presented before the given cycle, even
+  // past the usual deadline.
+  function automatic void hold(int queue, longint first_cycle = 64'h7FFF_FFFF_FFFF_FFFF);
+    held_until[queue] = first_cycle;
+  endfunction
+
+  function automatic void end_holds();
+    held_until.delete();
+  endfunction
+
+  function automatic bit ready_to_send(response_t item);
+    return !held_until.exists(item.queue) || held_until[item.queue] <= cycle;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -114,6 +129,8 @@ module aqm_tb_context_memory (
       due_count = 0;
       pick      = -1;
       foreach (waiting[i]) begin
+        if (!ready_to_send(waiting[i]))
+          continue;
         if (waiting[i].due <= cycle)
           due_count++;
         if (pick < 0 && waiting[i].accepted + latency_maximum <= cycle)
@@ -122,7 +139,7 @@ module aqm_tb_context_memory (
       if (pick < 0 && due_count > 0) begin
         chosen = $urandom_range(due_count - 1);
         foreach (waiting[i]) begin
-          if (pick < 0 && waiting[i].due <= cycle) begin
+          if (pick < 0 && ready_to_send(waiting[i]) && waiting[i].due <= cycle) begin
             if (chosen == 0)
               pick = i;
             chosen--;
