@@ -5,3 +5,6 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 03,working tree (PEB 16),detailed placement,52843,-296.5,-167.0,,0.0995,,15720,03_first_placement.rst
 03,working tree (PEB 16),placement setup repair,52843,-190.3,-103.9,,,,15728,03_first_placement.rst
 04,2d594d0 (PEB 16),detailed placement,55078,-155.7,-3.69,,,,,04_stage_s_d_restructure.rst
+05,6ce55a4 (PEB 14),synthesis,51665,,,,,,7114,05_victim_inputs_registered.rst
+05,6ce55a4 (PEB 14),detailed placement,51665,-18.6,-0.18,,,,,05_victim_inputs_registered.rst
+05,6ce55a4 (PEB 14),placement setup repair,51665,6.2,0.0,,,,,05_victim_inputs_registered.rst
