@@ -144,7 +144,7 @@ picture: place
 SIGNOFF_CONFIG := signoff/sapodilla_aqm.toml
 
 bench: libs
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 unit:
 	sh tests/unit/run_increment.sh

@@ -36,6 +36,7 @@ Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427
 | SLVT share | at most 28% of instances | 9.1% after placement | run 05 |
 | M7 reservation | one track in three free | 0 of 42,462 M7 shapes on reserved tracks | run 05 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | signoff coverage |
 | static IR drop | at most 2% per rail | not run | |
 | hold at FF with 3% clock derate | met | not run | |
 
@@ -57,7 +58,7 @@ also needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make bench` | sign-off of the lock, design, testbench and mutants |
+| `make bench` | sign-off of the lock, design, testbench, coverage and mutants |
 | `make place-repair` | synthesis, floorplan, placement and setup repair |
 | `make flow-check` | checks of the placed block and `signoff run --early` |
 | `make model` | the Murphi models (outside CI) |
