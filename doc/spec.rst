@@ -372,7 +372,9 @@ lasts.
 --------------
 
 An MSHR retires when it is filled, no pending-event entry refers to it and no
-op on it is in flight. Retirement chooses an odd edge W at which no hit write
+op on it is in flight. The decision is taken only on a lookup edge, and an
+MSHR whose line takes a line hit in that cycle is skipped, so a lookup that is
+still in S is counted as in flight. Retirement chooses an odd edge W at which no hit write
 uses the same way SRAM, in any set, writes the MSHR line into its way there,
 and frees the MSHR at W. From the decision until W the MSHR is retiring, and a
 lookup of its queue is retried (reason c). Hit writes have priority. When a
@@ -630,11 +632,15 @@ The model's self-test and a recomputation of every vector file from its
 policy file pass. Both checks were seen to fail on a wrong value. The
 verdicts of every case were also recomputed with the testbench's own law
 functions (tb/aqm_tb_law.sv) in a standalone Verilator run, without a
-mismatch. No RTL simulation has been run against the vectors yet.
+mismatch. The RTL passes every case in the testbench's vectors runs.
 
 The miss, replay and write-back protocol is also model-checked by two Murphi
-models in model/, run by make model. Their findings are not recorded in this
-document yet.
+models in model/, run by make model and described in the sapodilla-aqm
+Protocol Models document. The pipeline model found two retirement races,
+which set two rules of section 4.4: a retirement is decided only on a lookup
+edge, so a lookup that is in S as a line hit is counted first, and a
+retirement write is refused when a hit write uses the same way SRAM in any
+set. The testbench has a case for each (same_queue and set_conflict).
 
 10 Sizes and margins
 ====================
