@@ -43,8 +43,10 @@ Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427
 ## Open
 
 - Clock tree, routing, scan insertion and the stages after them, and every sign-off check that needs them.
-- Three mutant survivors: an extra AHB-Lite wait state (performance only), a reset term of the lookup valid
-  flag that no port shows, and one XOR of the Newton multiplier's tree, which still needs a test.
+- Three mutant survivors, each answered by reasoning and not by a test: an extra AHB-Lite wait state
+  (performance only), a reset term of the lookup valid flag that no port shows, and one XOR of the Newton
+  multiplier's tree that changes a result only for a rec_inv_sqrt below 256, which the block never stores
+  (doc/spec.rst, section 9).
 - The workload meets 2.0 cycles per verdict exactly at the signed-off seed. Other seeds read up to 2.003.
 - The continuous-integration run takes about 25 minutes, over its 20-minute aim.
 
