@@ -48,7 +48,7 @@ Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427
   multiplier's tree that changes a result only for a rec_inv_sqrt below 256, which the block never stores
   (doc/spec.rst, section 9).
 - The workload meets 2.0 cycles per verdict exactly at the signed-off seed. Other seeds read up to 2.003.
-- The continuous-integration run takes about 25 minutes, over its 20-minute aim.
+- The continuous-integration run took 21.5 minutes on a clean clone of c54169f, over its 20-minute aim.
 
 ## Tools
 
