@@ -158,6 +158,21 @@ model:
 	$(MAKE) -C model
 
 # =============================================================================
+# Own checks
+# =============================================================================
+# RESET_XCHECK_SUBSTITUTE takes pairs of rtl/name.sv=other.sv. slvt-share
+# reads the placed database as it stands and does not run placement. SLVT_DB
+# and SLVT_LIMIT_PCT reach it through the environment.
+.PHONY: reset-xcheck slvt-share
+RESET_XCHECK_SUBSTITUTE ?=
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh $(addprefix --substitute ,$(RESET_XCHECK_SUBSTITUTE))
+
+slvt-share:
+	$(OPENROAD) -no_init -threads 1 -exit scripts/slvt_share.tcl
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 ci: bench flow-check

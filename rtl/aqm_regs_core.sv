@@ -144,8 +144,10 @@ module aqm_regs_core (
                     end
                 end
                 DECODE: begin
-                    if (!finish) begin
-                        state_q <= counter_space_q ? COUNTER : POLICY_READ;
+                    if (!finish && counter_space_q) begin
+                        state_q <= COUNTER;
+                    end else if (!finish) begin
+                        state_q <= POLICY_READ;
                     end
                 end
                 POLICY_READ: begin
