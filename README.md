@@ -33,12 +33,13 @@ Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427
 | latency of a busy queue after its miss | at most 6 cycles | 6 | bench, test=hit_latency |
 | cells | about 50,000 | 49,260 at the trial synthesis (PEB_DEPTH 14), 51,665 at run 05 | runs 02 and 05 |
 | die | 1.4:1 at 52% utilization | 205.254 x 146.610 um, 51.93% | run 05 |
-| SLVT share | at most 28% of instances | 9.1% after placement | run 05 |
+| SLVT share | at most 28% of instances | 9.1% after placement (`make slvt-share`) | run 05 |
 | M7 reservation | one track in three free | 0 of 42,462 M7 shapes on reserved tracks | run 05 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | signoff coverage |
 | static IR drop | at most 2% per rail | not run | |
 | hold at FF with 3% clock derate | met | not run | |
+| control outputs after reset (four-state) | none unknown | none unknown after release and after the sweep | `make reset-xcheck` |
 
 ## Open
 
@@ -66,6 +67,8 @@ also needs rumur (Debian package `rumur`).
 | `make model` | the Murphi models (outside CI) |
 | `make unit` | unit tests of the increment datapath and the peripheral units |
 | `make vectors` | reference-model self-test and the vector files in tests/cases |
+| `make reset-xcheck` | four-state Icarus simulation: no control output unknown after reset |
+| `make slvt-share` | SLVT share of the placed block against 28% |
 
 ## Test
 
