@@ -14,8 +14,8 @@ REPORTS   := $(BUILD)/reports
 RESULTS   := $(BUILD)/orfs/results/asap7/sapodilla_aqm/base
 STAGE     := $(PYTHON) flow/stage.py --stamps $(STAMPS)
 
-.PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan place do-place place-repair do-place-repair flow-check \
-        signoff-early clean-flow
+.PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan place do-place place-repair do-place-repair cts do-cts \
+        route do-route flow-check signoff-early clean-flow
 all: place
 
 # =============================================================================
@@ -118,6 +118,39 @@ do-place-repair:
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	TIMING_REPORT=place_repair_timing.rpt $(OPENROAD_RUN) flow/timing_report.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# The stages from here on read flow/route.mk, which adds their own settings
+# to config.mk. Hold is read at FF with the kit's libraries of the same Vt
+# flavours and the SDC's fast-corner derates.
+ORFS_ROUTE  := $(subst flow/config.mk,flow/route.mk,$(ORFS))
+KIT_FF_LIBS := $(subst _SS_,_FF_,$(KIT_SS_LIBS))
+CTS_SCRIPTS := flow/route.mk flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl
+
+cts: place-repair
+	@$(STAGE) cts --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/place-repair $(SDC_FILE) flow/config.mk $(CTS_SCRIPTS) \
+	  --outputs $(RESULTS)/4_cts.odb $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_hold_ff.rpt -- $(MAKE) --no-print-directory do-cts
+
+do-cts:
+	$(ORFS_ROUTE) do-cts
+	TIMING_REPORT=cts_timing.rpt $(OPENROAD_RUN) flow/clock_report.tcl
+	TIMING_REPORT=cts_hold_ff.rpt SIGNOFF_ROLE=fast TIMING_LIBS="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD_RUN) flow/clock_report.tcl
+
+# =============================================================================
+# Routing
+# =============================================================================
+route: cts
+	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/route_report.tcl \
+	  --outputs $(RESULTS)/5_1_grt.odb $(REPORTS)/global_route.rpt -- $(MAKE) --no-print-directory do-route
+
+do-route:
+	$(ORFS_ROUTE) do-5_1_grt
+	$(OPENROAD_RUN) flow/route_report.tcl
 
 # =============================================================================
 # Checks of the placed block (CI)

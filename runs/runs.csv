@@ -8,3 +8,5 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 05,6ce55a4 (PEB 14),synthesis,51665,,,,,,7114,05_victim_inputs_registered.rst
 05,6ce55a4 (PEB 14),detailed placement,51665,-18.6,-0.18,,,,,05_victim_inputs_registered.rst
 05,6ce55a4 (PEB 14),placement setup repair,51665,6.2,0.0,,,,,05_victim_inputs_registered.rst
+06,9e97dbe + route scripts (PEB 14),clock tree,51665,0.5,0.0,-61.4 (FF),,,,06_clock_tree_global_route.rst
+06,9e97dbe + route scripts (PEB 14),global route,51665,,,,0,,,06_clock_tree_global_route.rst

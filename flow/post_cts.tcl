@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl
+# SRAM clock pins back on the tree, setup repair
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# leaf nets of each tree
+# A leaf net drives at least one register. Nets that drive only clock gates
+# are left out, because the tree builder clocks the gates early on a tree of
+# their own.
+set leaves {}
+foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] {
+    set pending [list [$block findNet $root]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$leaf && $driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            dict lappend leaves $root [list $net $x $y]
+        }
+    }
+}
+
+# SRAM clock pins
+# Each pin joins the leaf net whose driver is nearest, so the SRAM is clocked
+# with the registers around it.
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name root
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance -1
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "post_cts: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# supplies of the tree buffers
+global_connect
+
+# constraints with the built tree
+# Port budgets count from the mean arrival at the registers, which the SDC
+# takes from the tree once this flag is set. ORFS sources this file inside a
+# procedure, so the flag is global.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+puts "post_cts: WNS [format %.1f [worst_slack -max]] ps before repair"
+
+# setup repair
+# Hold is repaired later at the fast corner, so only setup is repaired here.
+repair_timing_helper -setup
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "post_cts: WNS [format %.1f [worst_slack -max]] ps after repair"
