@@ -18,9 +18,9 @@ is in doc/design_review.rst and the protocol models are described in doc/models.
 ## Status
 
 The RTL, the testbench, the reference model, the protocol models, the constraints and the flow through
-placement are in place at full size. The block is not signed off: clock tree, routing, scan insertion, hold,
-the shift and capture timing, power, IR drop, DRC and LVS have not been run yet. RTL freeze has not been
-declared.
+placement are in place at full size, and a first pass through the clock tree and global route has been made
+(run 06). The block is not signed off: detailed routing, scan insertion, hold repair, the shift and capture
+timing, power, IR drop, DRC and LVS have not been run to completion. RTL freeze has not been declared.
 
 Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427f0e (testbench and mutants,
 `signoff run --only lock,design,bench,mutants`).
@@ -38,10 +38,17 @@ Figures below come from commit 6ce55a4 (layout, run 05 in runs/) and commit 4427
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | signoff coverage |
 | static IR drop | at most 2% per rail | not run | |
-| hold at FF with 3% clock derate | met | not run | |
+| hold at FF with 3% clock derate | met | -61.4 ps after the clock tree, no hold repair yet | run 06 |
 | control outputs after reset (four-state) | none unknown | none unknown after release and after the sweep | `make reset-xcheck` |
 
 ## Open
+
+- Run 06 (clock tree and global route): hold at FF misses by 61.4 ps on 840 port paths, 29 clock nets above
+  the leaves still have stretches on M5, the clock gates sit on an early tree (up to 243 ps against their
+  gating checks), the SRAMs are clocked 16 to 28 ps after the register mean, and test_mode's nets break the
+  slew limit. Detailed routing was stopped unfinished.
+- `make -n` on a stage target runs flow/stage.py and writes its stamp, so a dry run can mark a stale stage as
+  up to date.
 
 - Clock tree, routing, scan insertion and the stages after them, and every sign-off check that needs them.
 - Three mutant survivors, each answered by reasoning and not by a test: an extra AHB-Lite wait state
