@@ -15,7 +15,7 @@ RESULTS   := $(BUILD)/orfs/results/asap7/sapodilla_aqm/base
 STAGE     := $(PYTHON) flow/stage.py --stamps $(STAMPS)
 
 .PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan place do-place place-repair do-place-repair cts do-cts \
-        route do-route flow-check signoff-early clean-flow
+        global-route do-global-route route do-route final do-final flow-check signoff-early clean-flow
 all: place
 
 # =============================================================================
@@ -75,12 +75,14 @@ OPENROAD_RUN := env $(ORFS_SETTINGS) RESULTS_DIR=$(RESULTS) PROJECT=$(CURDIR) \
 # =============================================================================
 synth: libs
 	@$(STAGE) synth --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/libs $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/cell_count.tcl \
+	  --inputs $(STAMPS)/libs $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/scan_insert.tcl flow/scan_flops.tcl \
+	    flow/cell_count.tcl \
 	  --outputs $(RESULTS)/1_synth.odb $(REPORTS)/synth_cells.rpt -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
 	mkdir -p $(REPORTS)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(OPENROAD_RUN) flow/scan_insert.tcl
 	$(OPENROAD_RUN) flow/cell_count.tcl
 
 # =============================================================================
@@ -99,7 +101,7 @@ floorplan: synth
 # =============================================================================
 place: floorplan
 	@$(STAGE) place --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/floorplan $(SDC_FILE) flow/config.mk flow/connect_supplies.tcl flow/set_rc.tcl \
+	  --inputs $(STAMPS)/floorplan $(SDC_FILE) flow/config.mk flow/scan_chains.tcl flow/connect_supplies.tcl flow/set_rc.tcl \
 	    flow/open_placed.tcl flow/timing_report.tcl \
 	  --outputs $(RESULTS)/3_place.odb $(REPORTS)/place_timing.rpt -- $(MAKE) --no-print-directory do-place
 
@@ -125,8 +127,9 @@ do-place-repair:
 # The stages from here on read flow/route.mk, which adds their own settings
 # to config.mk. Hold is read at FF with the kit's libraries of the same Vt
 # flavours and the SDC's fast-corner derates.
-ORFS_ROUTE  := $(subst flow/config.mk,flow/route.mk,$(ORFS))
 KIT_FF_LIBS := $(subst _SS_,_FF_,$(KIT_SS_LIBS))
+ORFS_ROUTE  := $(subst flow/config.mk,flow/route.mk,$(ORFS)) \
+               SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)"
 CTS_SCRIPTS := flow/route.mk flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl
 
 cts: place-repair
@@ -143,14 +146,35 @@ do-cts:
 # =============================================================================
 # Routing
 # =============================================================================
-route: cts
-	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
+global-route: cts
+	@$(STAGE) global-route --text '$(ORFS_SETTINGS)' \
 	  --inputs $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/route_report.tcl \
-	  --outputs $(RESULTS)/5_1_grt.odb $(REPORTS)/global_route.rpt -- $(MAKE) --no-print-directory do-route
+	  --outputs $(RESULTS)/5_1_grt.odb $(REPORTS)/global_route.rpt -- $(MAKE) --no-print-directory do-global-route
 
-do-route:
+do-global-route:
 	$(ORFS_ROUTE) do-5_1_grt
 	$(OPENROAD_RUN) flow/route_report.tcl
+
+# Detailed route, antenna repair and filler cells
+route: global-route
+	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/global-route flow/route.mk \
+	  --outputs $(RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-route
+
+do-route:
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# =============================================================================
+# Final database and GDS
+# =============================================================================
+final: route
+	@$(STAGE) final --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/route flow/route.mk flow/set_rc.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds -- $(MAKE) --no-print-directory do-final
+
+do-final:
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
 
 # =============================================================================
 # Checks of the placed block (CI)

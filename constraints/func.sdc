@@ -49,10 +49,14 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 # =============================================================================
 # Mode
 # =============================================================================
-# Functional mode holds the scan enable low.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode uses the reset synchronizers and the clock gate enables.
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets SCAN_PORTS_FREE and times both ports as data, so that
+# their nets are buffered and the shift paths get hold repair.
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+    # Functional mode holds the scan enable low.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode uses the reset synchronizers and the clock gate enables.
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # =============================================================================
 # Drive, load and transition
@@ -108,6 +112,10 @@ set fabric_clock [at_mean_arrival hclk]
 
 # AHB-Lite slave
 port_budget input  $fabric_clock 1250 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+# The fabric releases hresetn on an hclk edge, and the address-phase flops
+# take the port directly so that the first edge after release can start a
+# transfer. Its release is timed like the other AHB-Lite inputs.
+port_budget input  $fabric_clock 1250 [get_ports hresetn]
 port_budget output $fabric_clock 1250 [get_ports {hreadyout hresp hrdata[*]}]
 
 # scan chain 7 and the test controls
@@ -119,12 +127,12 @@ set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports {scan_en test_mode
 # =============================================================================
 # Resets
 # =============================================================================
-# rst_n and hresetn are asynchronous. Assertion clears the reset synchronizers
-# at once and release is retimed by them, so the ports keep a bound of one core
-# period and no hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Asynchronous reset ports have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asynchronous. Assertion clears its reset synchronizer at once and
+# release is retimed by it, so the port keeps a bound of one core period and
+# no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous reset port has no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_n]
 
 # =============================================================================
 # Crossings between clk and hclk

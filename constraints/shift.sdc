@@ -108,6 +108,10 @@ set fabric_clock [at_mean_arrival hclk]
 
 # AHB-Lite slave
 port_budget input  $fabric_clock 1250 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+# The fabric releases hresetn on an hclk edge, and the address-phase flops
+# take the port directly so that the first edge after release can start a
+# transfer. Its release is timed like the other AHB-Lite inputs.
+port_budget input  $fabric_clock 1250 [get_ports hresetn]
 port_budget output $fabric_clock 1250 [get_ports {hreadyout hresp hrdata[*]}]
 
 # scan chain 7 and the test controls
@@ -119,12 +123,12 @@ set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports {scan_en test_mode
 # =============================================================================
 # Resets
 # =============================================================================
-# rst_n and hresetn are asynchronous. Assertion clears the reset synchronizers
-# at once and release is retimed by them, so the ports keep a bound of one core
-# period and no hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Asynchronous reset ports have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asynchronous. Assertion clears its reset synchronizer at once and
+# release is retimed by it, so the port keeps a bound of one core period and
+# no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous reset port has no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_n]
 
 # =============================================================================
 # Crossings between clk and hclk

@@ -268,7 +268,9 @@ finished or dropped the old one.
 The address phase at the first hclk edge after hresetn rises is captured,
 even though the synchronized reset is still asserted at that edge.
 hreadyout stays low until the access can be served, then the access
-completes normally.
+completes normally. The address-phase flops take hresetn directly for this,
+so its release must be synchronous to hclk, as AMBA AHB-Lite specifies for
+HRESETn. The constraints time the release like the other AHB-Lite inputs.
 
 5.3 Both resets
 ---------------

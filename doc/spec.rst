@@ -484,6 +484,24 @@ In test mode the reset synchronizers follow their reset port and the clock
 gates are enabled. There are eight scan chains, seven on clk and one on hclk,
 each ordered by placement. The synchronizer flops are not on a chain.
 
+Scan is inserted by the layout flow. Every flop of the synthesized netlist
+except the synchronizer stages is replaced by an SDFH scan flop with its scan
+enable on scan_en. After the first global placement the clk flops are split
+into seven vertical strips of equal count, each strip is ordered in 4 um
+bands that run alternately west to east and back, and chain c runs from
+scan_in[c] through the SI pins of its strip to scan_out[c]. Chain 7 holds
+the hclk flops in the same band order. SDFH has only an inverting output, so
+a chain of L flops delivers the bit shifted in L clocks earlier, inverted
+when L is odd. The scan shift simulation (make scan-sim) checks this for
+every chain of the final netlist.
+
+hresetn is asserted asynchronously and released on an hclk edge, as AMBA
+AHB-Lite specifies. The address-phase flops take the port directly so that
+the first edge after release can start a transfer (section 5.2 of the
+Interface document), so the constraints time its release like the other
+AHB-Lite inputs. rst_n has no such use and is asynchronous in both
+directions.
+
 The corners are SS_aged, TT and FF. SS_aged uses the kit's SS libraries at
 0.63 V and 100 C with the delay and output transition tables scaled by 1.06,
 derived by a build script, and it is used for every setup check. Every timing
@@ -787,3 +805,25 @@ Liberty (about 2 mW each at 850 MHz). The counter SRAM is a fakeram_256x128
 and so counts 3.0 mW, 1.5 mW above the requirement for a non-way macro. Both
 additions err toward more drop. None of these figures has been measured on the
 layout.
+
+10.7 Clock tree
+---------------
+
+The clock tree is held to the limits in the following table, which the
+clock tree check (make clock-tree) measures at the clock pins of every
+register and SRAM on the final database with extracted parasitics.
+
+================  ================  ===============================================
+Quantity          Limit             Reason
+================  ================  ===============================================
+Skew, clk         58.8 ps           5% of the period, at SS_aged and at FF
+Skew, hclk        125 ps            5% of the period, at SS_aged and at FF
+Insertion delay   400 ps            At SS_aged, on both clocks
+Clock transition  75 ps             Specification limit, checked by the constraints
+================  ================  ===============================================
+
+Port registers take their budgets from the mean clock arrival, so insertion
+delay does not enter the port budgets. It enters every internal path through
+the 5% derate on the unshared part of the launch and capture branches, which
+at 400 ps costs at most 40 ps. Skew within 5% of the period keeps the hold
+repair near the estimate of section 10.1.

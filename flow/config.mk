@@ -12,6 +12,10 @@ FLOW    := $(PROJECT)/flow
 export DESIGN_NAME     = sapodilla_aqm
 export PLATFORM        = asap7
 
+# The flow leaves scan_en and test_mode free in func.sdc, so that their nets
+# are buffered and the shift paths get hold repair. Sign-off holds both low.
+export SCAN_PORTS_FREE = 1
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -51,6 +55,7 @@ export CORE_INSET           = 2.0
 # Placement
 # =============================================================================
 export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW)/connect_supplies.tcl
 export MIN_ROUTING_LAYER    = M2

@@ -29,8 +29,9 @@ foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] {
                 set leaf 1
             }
         }
+        # An inverting driver would put the SRAM on the other edge one level up.
         set driver [$net getFirstOutput]
-        if {$leaf && $driver ne "NULL"} {
+        if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             lassign [[$driver getInst] getLocation] x y
             dict lappend leaves $root [list $net $x $y]
         }
@@ -38,8 +39,9 @@ foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] {
 }
 
 # SRAM clock pins
-# Each pin joins the leaf net whose driver is nearest, so the SRAM is clocked
-# with the registers around it.
+# Each pin joins the net that drives the nearest leaf buffer, one buffer ahead
+# of the registers around it. The SRAM read is the start of stage S, and a
+# pin on the leaf net itself was clocked 16 to 28 ps after the registers.
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -56,9 +58,10 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "post_cts: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set parent [[[$best getFirstOutput] getInst] findITerm A]
+    $iterm connect [$parent getNet]
+    puts [format "post_cts: %s/%s on %s, leaf driver %.1f um away" $inst_name $pin_name \
+        [[$parent getNet] getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # supplies of the tree buffers
@@ -73,10 +76,10 @@ source $::env(FUNC_SDC)
 estimate_parasitics -placement
 puts "post_cts: WNS [format %.1f [worst_slack -max]] ps before repair"
 
-# setup repair
-# Hold is repaired later at the fast corner, so only setup is repaired here.
+# setup and hold repair
 repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 global_connect
 estimate_parasitics -placement
-puts "post_cts: WNS [format %.1f [worst_slack -max]] ps after repair"
+puts "post_cts: WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps after repair"

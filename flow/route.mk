@@ -8,6 +8,18 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # =============================================================================
+# Corners
+# =============================================================================
+# Repair sees the aged SS corner for setup and FF for hold. The top Makefile
+# passes both library lists. One session cannot hold the SDC's fast-corner
+# clock derate for FF alone, so the hold margin covers the 3% between launch
+# and capture clocks. At about 200 ps of clock latency at FF on each side that
+# is 12 ps at most.
+export CORNERS                = SS_aged FF
+export HOLD_SLACK_MARGIN      = 15
+export SET_RC_TCL             = $(FLOW)/set_rc.tcl
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 export PRE_CTS_TCL            = $(FLOW)/clock_tree.tcl
@@ -24,6 +36,10 @@ export FUNC_SDC               = $(PROJECT)/constraints/func.sdc
 # =============================================================================
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW)/global_route.tcl
 
-# Repair after global route is left out until the tree and the clock layers
-# are settled, so this stage judges congestion only.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route runs with the global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# =============================================================================
+# Detailed route and finish
+# =============================================================================
+export SKIP_REPORT_METRICS    = 1

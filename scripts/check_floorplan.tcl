@@ -285,6 +285,94 @@ foreach inst [$block getInsts] {
 verdict m7_reservation [expr {$m7_hits == 0}] "$m7_hits of $m7_shapes M7 shapes on reserved tracks"
 
 # =============================================================================
+# Scan chains
+# =============================================================================
+# A chain is followed from its scan_in port through SI pins, across any
+# buffers and inverters that repair placed on the way, to its scan_out port.
+proc scan_successors {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match DFF* $master] && ![regexp {stage1_q|stage2_q|u_fabric_sync\.data_out|u_request_sync\.data_out} [$inst getName]]} {
+        incr plain_flops
+        if {$plain_flops <= 5} { puts "     [$inst getName] is a $master off the chains" }
+    }
+}
+verdict scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops plain flops beside the synchronizers"
+
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set wanted_clock [expr {$chain < 7 ? "clk" : "hclk"}]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$in_port eq "NULL" ? "NULL" : [$in_port getNet]}]
+    set length 0
+    set problem ""
+    while {$problem eq ""} {
+        if {$net eq "NULL"} { set problem "breaks after $length flops"; break }
+        set next [scan_successors $net]
+        if {[llength $next] != 1} { set problem "forks or breaks after $length flops ([llength $next] successors)"; break }
+        lassign [lindex $next 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} { set problem "ends on $item" }
+            break
+        }
+        set clock [clock_port [[$item findITerm CLK] getNet]]
+        if {$clock ne $wanted_clock} { set problem "[$item getName] is clocked from '$clock'"; break }
+        incr length
+        if {$length > $scan_flops} { set problem "loops"; break }
+        set net [[$item findITerm QN] getNet]
+    }
+    incr chained $length
+    verdict scan_chain [expr {$problem eq "" && $length > 0}] [string trim "chain $chain on $wanted_clock, $length flops $problem"]
+}
+verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the eight chains"
+
+# =============================================================================
 # Verdict
 # =============================================================================
 if {$failures} {

@@ -5,6 +5,16 @@
 include = "signoff/sapodilla_aqm.limits.toml"
 design  = "design.json"
 
+# The layout databases come from make final. A run on another database
+# names it with -D results=FOLDER.
+[vars]
+results = "build/flow/orfs/results/asap7/sapodilla_aqm/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
 # =============================================================================
 # Corners
 # =============================================================================
@@ -39,3 +49,42 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode takes the reset port directly past its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request_level", "u_regs_core.acknowledge_level", "u_init.core_ready"]
+reason = "request and acknowledge levels of the register crossing and the core's ready status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_write", "u_ahb.request_address", "u_ahb.request_wdata"]
+reason = "request word held stable from before the request level rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs_core.response_error", "u_regs_core.response_rdata"]
+reason = "response word held stable from before the acknowledge level rises until the request falls"

@@ -42,4 +42,12 @@ set strap [odb::dbSWire_create $vdd ROUTED]
 set reserved [expr {16 + 2 * 64 + 100 * 192}]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] [expr {$reserved - 16}] 10000 [expr {$reserved + 16}] 30000 STRIPE
 
+# scan chain 3 cut after its first flop
+set first [lindex [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] 0]
+set successor ""
+foreach iterm [[[[$first getInst] findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { set successor $iterm }
+}
+$successor disconnect
+
 write_db $::env(BAD_DB)
