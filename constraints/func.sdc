@@ -163,3 +163,21 @@ set_false_path -hold -from $fabric_request -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from $core_response -to [get_clocks hclk]
 # The response word is stable whenever the fabric samples it.
 set_false_path -hold -from $core_response -to [get_clocks hclk]
+
+# =============================================================================
+# Layout flow
+# =============================================================================
+# scan_en and test_mode are static in every mode. With SCAN_PORTS_FREE the
+# flow times them against clk alone, and their paths to hclk registers and to
+# outputs exist only between modes.
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+    # Test ports launched on hclk are a second view of the same static level.
+    set_false_path -from [get_clocks hclk] -through [get_ports {scan_en test_mode}]
+    # A static test port never changes while an hclk register samples it.
+    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+    # A static test port never changes while an output is sampled.
+    set_false_path -from [get_ports {scan_en test_mode}] -to [all_outputs]
+    # hresetn reaches hreadyout only through the test-mode reset bypass, whose
+    # modes run at 10 ns.
+    set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
+}
