@@ -15,7 +15,7 @@ RESULTS   := $(BUILD)/orfs/results/asap7/sapodilla_aqm/base
 STAGE     := $(PYTHON) flow/stage.py --stamps $(STAMPS)
 
 .PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan place do-place place-repair do-place-repair cts do-cts \
-        global-route do-global-route route do-route final do-final flow-check signoff-early clean-flow
+        global-route do-global-route route do-route final do-final eco do-eco flow-check signoff-early clean-flow
 all: place
 
 # =============================================================================
@@ -175,6 +175,28 @@ final: route
 do-final:
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_ROUTE) do-gds
+
+# =============================================================================
+# ECO
+# =============================================================================
+# Repair of the last violations on the routed database, written as the
+# routed database of the ORFS variant eco, which then runs its own final
+# stages and GDS.
+RESULTS_ECO := $(BUILD)/orfs/results/asap7/sapodilla_aqm/eco
+RCX_RULES   := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+eco: final
+	@$(STAGE) eco --text '$(ORFS_SETTINGS)' \
+	  --inputs $(STAMPS)/final flow/eco.tcl flow/set_rc.tcl constraints/func.sdc \
+	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
+
+do-eco:
+	env ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) \
+	  SCAN_PORTS_FREE=1 HOLD_SLACK_MARGIN=15 RCX_RULES=$(RCX_RULES) \
+	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD_RUN) flow/eco.tcl
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-gds
 
 # =============================================================================
 # Checks of the placed block (CI)

@@ -51,6 +51,15 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # =============================================================================
+# Ports
+# =============================================================================
+# hresetn is released on an hclk edge and timed like the AHB-Lite inputs.
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func", "shift", "capture"]
+input_ns = [0.0, 1.250]
+
+# =============================================================================
 # Scan
 # =============================================================================
 [[inserted]]

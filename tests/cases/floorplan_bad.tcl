@@ -43,11 +43,18 @@ set reserved [expr {16 + 2 * 64 + 100 * 192}]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] [expr {$reserved - 16}] 10000 [expr {$reserved + 16}] 30000 STRIPE
 
 # scan chain 3 cut after its first flop
-set first [lindex [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] 0]
-set successor ""
-foreach iterm [[[[$first getInst] findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { set successor $iterm }
+proc next_scan_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set found [next_scan_input [[[$iterm getInst] findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
 }
-$successor disconnect
+set first [next_scan_input [[$block findBTerm "scan_in\[3\]"] getNet]]
+[next_scan_input [[[$first getInst] findITerm QN] getNet]] disconnect
 
 write_db $::env(BAD_DB)

@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Repair of the routed block
+# -----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners SS_aged FF
+foreach lib $::env(SS_AGED_LIB_FILES) {
+    read_liberty -corner SS_aged $lib
+}
+foreach lib $::env(FF_LIB_FILES) {
+    read_liberty -corner FF $lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# constraints and parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PROJECT)/flow/set_rc.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc summary {label} {
+    puts [format "eco: %-7s setup WNS %7.1f ps (%d), hold WNS %7.1f ps (%d), %d slew, %d capacitance" $label \
+        [worst_slack -max] [sta::endpoint_violation_count max] \
+        [worst_slack -min] [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+summary before
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+# Fillers leave first, so that repair buffers find free sites, and the
+# global router keeps the routed nets as they are.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# wires of changed cells
+# Every net on a new, resized or moved cell loses its wire and is routed again.
+set rerouted {}
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+# routing
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} { lappend fillers [$master getName] }
+    }
+}
+filler_placement $fillers
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+summary after
+
+file mkdir [file dirname $::env(ECO_OUTPUT)]
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
