@@ -252,9 +252,36 @@ slvt-share:
 	$(OPENROAD) -no_init -threads 1 -exit scripts/slvt_share.tcl
 
 # =============================================================================
+# Sign-off
+# =============================================================================
+# make signoff rebuilds every stage whose inputs changed, up to the ECO and the
+# hand-off views, runs the sign-off command on the ECO's database and then the
+# project's own checks. The own checks run even when the command fails, so
+# that every miss of the run is reported.
+FINAL      := $(RESULTS_ECO)
+OWN_CHECKS := reset-xcheck slvt-share hold-ff routing-layers clock-tree scan-sim
+FINAL_ARGS := SLVT_DB=$(FINAL)/6_final.odb HOLD_DB=$(FINAL)/6_final.odb ROUTED_DB=$(FINAL)/6_final.odb \
+              CLOCK_DB=$(FINAL)/6_final.odb SCAN_NETLIST=$(FINAL)/6_final.v VIEWS_ODB=$(FINAL)/6_final.odb
+
+.PHONY: signoff own-checks
+signoff: eco
+	$(MAKE) --no-print-directory views $(FINAL_ARGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(FINAL) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_ARGS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 ci: bench flow-check
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
+
+# =============================================================================
+# Own checks and views of the final block
+# =============================================================================
+include scripts/checks.mk scripts/scan.mk flow/views.mk

@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
             if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
             set layer [[$box getTechLayer] getName]
             if {$layer in {M8 M9}} {
-                dict incr straps $name $layer
+                dict set straps $name $layer [expr {[dict get $straps $name $layer] + 1}]
             }
         }
     }
@@ -153,10 +153,11 @@ if {[llength $size] != 2 || abs([lindex $size 0] - [lindex $die_size 0]) > 1.0 /
     lappend problems "SIZE {$size} differs from the die {$die_size}"
 }
 
+set missing {}
 dict for {port value} $ports {
     lassign $value direction use
     if {![dict exists $pins $port]} {
-        lappend problems "port $port has no pin"
+        lappend missing $port
         continue
     }
     set lef_direction [dict get $pins $port direction]
@@ -175,6 +176,9 @@ foreach pin [dict keys $pins] {
     if {![dict exists $ports $pin]} {
         lappend problems "pin $pin is no port of $name"
     }
+}
+if {[llength $missing]} {
+    lappend problems "[llength $missing] ports have no pin ([join [lrange [lsort -dictionary $missing] 0 4] {, }] ...)"
 }
 
 # Every M8 and M9 strap of a supply must be one of its pin shapes.

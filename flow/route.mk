@@ -43,3 +43,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed route and finish
 # =============================================================================
 export SKIP_REPORT_METRICS    = 1
+
+# The final report's load does not read SET_RC_TCL, and its grid analysis
+# stops on the platform's M8 and M9 without resistance.
+export PRE_FINAL_REPORT_TCL   = $(FLOW)/set_rc.tcl

@@ -40,8 +40,6 @@ if {$parasitics eq "extract"} {
         error "views: no extraction rules at $rules"
     }
 
-    # The extractor writes sapodilla_aqm.totCap into the working folder.
-    cd $work
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $spef
@@ -64,5 +62,5 @@ close $file
 if {!$spef_nets} {
     error "views: $spef holds no net"
 }
-puts [format "views_netlist: %d connected signal nets, %d in the SPEF (%s), %d physical-only masters left out of %s" \
-    $connected $spef_nets $parasitics [llength $physical_only] [file tail $netlist]]
+puts [format "views_netlist: %d connected signal nets, %d in the SPEF (%s), %s left out of %s" \
+    $connected $spef_nets $parasitics [join $physical_only {, }] [file tail $netlist]]

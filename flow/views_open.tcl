@@ -46,14 +46,13 @@ if {$block eq "NULL"} {
 }
 
 # physical-only masters
-# Taps, fill and decaps have no Liberty cell and stay out of the logical
-# netlist. Any other master without one would turn into a black box and
-# drop its arcs from the model, so it stops the run.
+# Taps, fill and decaps stay out of the logical netlist. Any other master
+# without a Liberty cell would turn into a black box and drop its arcs from
+# the model, so it stops the run.
 set physical_only {}
 set missing {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
     set name [$master getName]
-    if {[llength [get_lib_cells -quiet */$name]]} continue
     set signal_pins 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -62,7 +61,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || !$signal_pins} {
         lappend physical_only $name
-    } else {
+    } elseif {![llength [get_lib_cells -quiet */$name]]} {
         lappend missing $name
     }
 }

@@ -36,7 +36,7 @@ write_sdc -no_timestamp $written
 set plain $views/sapodilla_aqm_$mode.sdc
 set input  [open $written]
 set output [open $plain w]
-puts $output "# sapodilla_aqm $mode mode, written from the block's own constraints on [file tail $database]"
+puts $output "# sapodilla_aqm $mode mode, written from constraints/$mode.sdc on [file tail $database]"
 puts $output "# Times in ps and capacitances in fF. The derates are those of SS_aged and TT. At FF"
 puts $output "# the launch and capture clocks differ by another 3%, which must be added there:"
 puts $output "#   set_timing_derate -early -clock 0.92"

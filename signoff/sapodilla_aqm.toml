@@ -60,6 +60,14 @@ modes    = ["func", "shift", "capture"]
 input_ns = [0.0, 1.250]
 
 # =============================================================================
+# Structure
+# =============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hburst", "hprot", "hmastlock"]
+reason = "a register slave treats SEQ like NONSEQ and has no use for burst type, protection or lock"
+
+# =============================================================================
 # Scan
 # =============================================================================
 [[inserted]]
