@@ -10,3 +10,8 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 05,6ce55a4 (PEB 14),placement setup repair,51665,6.2,0.0,,,,,05_victim_inputs_registered.rst
 06,9e97dbe + route scripts (PEB 14),clock tree,51665,0.5,0.0,-61.4 (FF),,,,06_clock_tree_global_route.rst
 06,9e97dbe + route scripts (PEB 14),global route,51665,,,,0,,,06_clock_tree_global_route.rst
+07,6e7f07e (PEB 14),synthesis with scan,51498,,,,,,7792,
+07,6e7f07e (PEB 14),placement setup repair,51498,-6.2,-0.03,,,,,
+07,6e7f07e (PEB 14),clock tree,,-18.1,-0.16,+0.1 (FF),,,,
+07,6e7f07e (PEB 14),global route,,-42.2,-0.53,,0,,,
+07,6e7f07e (PEB 14),detailed route and GDS,63037,,,,,1,31437,
