@@ -216,6 +216,12 @@ two for a write. A counter read waits for the crossings and for a slot of the
 counter engine, which is at most 64 core cycles at full load. These waits are not fixed in hclk cycles, and a master
 must accept any number of wait states.
 
+The fabric side adds exactly four wait states of its own: the registered
+request, the two-flop acknowledge synchronizer and the registered hreadyout.
+When hclk is slow enough that the core answers within one hclk cycle (hclk at
+40 ns, for example), a policy access that ends with OKAY therefore completes
+its data phase exactly five hclk edges after its address phase.
+
 5 Reset
 =======
 

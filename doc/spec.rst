@@ -652,18 +652,24 @@ verdicts of every case were also recomputed with the testbench's own law
 functions (tb/aqm_tb_law.sv) in a standalone Verilator run, without a
 mismatch. The RTL passes every case in the testbench's vectors runs.
 
-One mutant survives without a test, because no legal input shows it. It
-holds the first XOR of the 4:2 compressor in column 8 of the first tree level
-of u_law.u_increment.u_estimate (p3 = v * r) at 1. The product then gains
-exactly 2^8 whenever bit 8 of the first three Booth rows has even parity, and
-the new rec_inv_sqrt can only change where p3 mod 2^31 lies within 2^8 of
-2^31. A sweep of aqm_law_increment with and without the mutant over every
-rec_inv_sqrt from 256 to 65,535 and every count up to the first that
-saturates p2 (41,210,204 pairs) found no difference in rec_inv_sqrt. Larger
-counts give 256 from the saturation flag alone. The only input that shows
-the mutant is rec_inv_sqrt = 250 with count 47,279 (289 in place of 288). The
-block never writes a rec_inv_sqrt below 256, and context memory returns only
-lines the block wrote or all-zero lines, so no verdict can depend on it.
+One mutant survives, and it is answered by reasoning and not by a test,
+because no legal input shows it. It holds the first XOR of the 4:2 compressor
+in column 8 of the first tree level of u_law.u_increment.u_estimate
+(p3 = v * r) at 1. The product then gains exactly 2^8 whenever bit 8 of the
+first three Booth rows has even parity, so the new rec_inv_sqrt can change
+only where p3 mod 2^31 lies less than 2^8 below 2^31. With rec_inv_sqrt of 256
+or more only two pairs come that close, and neither changes (500 with count
+47,279 is clamped to 256, and 1,025 with count 682 has odd parity).
+aqm_law_increment was simulated with and without the mutant for every
+rec_inv_sqrt from 0 to 65,535 and every count from 0 up to and including the
+first that saturates p2 (58,052,693 pairs, 41,275,477 of them with
+rec_inv_sqrt of 256 or more). Larger counts give 256 from the saturation flag
+alone. The design matched section 2.3 on every pair, and the mutant differed
+from it only at rec_inv_sqrt = 250 with count 47,279 (289 in place of 288).
+The block writes rec_inv_sqrt only as 65,535 or as a clamped Newton step, and
+context memory returns only lines the block wrote or all-zero lines. An
+all-zero line is not dropping and has count equal to last_count, so it never
+takes a Newton step. No verdict can therefore depend on the mutant.
 
 The miss, replay and write-back protocol is also model-checked by two Murphi
 models in model/, run by make model and described in the sapodilla-aqm

@@ -62,5 +62,5 @@ close $file
 if {!$spef_nets} {
     error "views: $spef holds no net"
 }
-puts [format "views_netlist: %d connected signal nets, %d in the SPEF (%s), %s left out of %s" \
-    $connected $spef_nets $parasitics [join $physical_only {, }] [file tail $netlist]]
+puts [format "views_netlist: %d connected signal nets, %d in the SPEF (%s), %d physical-only masters left out of %s" \
+    $connected $spef_nets $parasitics [llength $physical_only] [file tail $netlist]]

@@ -924,6 +924,8 @@ module aqm_tb;
     int          id;
     int          result;
     logic [31:0] data;
+    logic [31:0] expected;
+    realtime     fabric_period;
 
     expect_register(ADDRESS_STATUS, 32'd1, "STATUS");
     expect_register(ADDRESS_CONFIG, 32'(peb_depth), "CONFIG");
@@ -935,6 +937,32 @@ module aqm_tb;
       if (u_ahb.latency(id) < hclk_period * 1.99 || u_ahb.latency(id) > hclk_period * 2.01)
         fail($sformatf("register 0x%04h answered after %0.2f ns, expected one wait state", 4 * i, u_ahb.latency(id)));
     end
+
+    // core-side wait states on a slow fabric clock
+    // At 40 ns per hclk cycle the request crossing and the odd core edges end
+    // within one hclk cycle, so a policy access waits only for the request
+    // register, the two acknowledge synchronizer flops and the hreadyout
+    // register. Its data phase must end exactly five hclk edges after the
+    // address phase. The gap after each access lets the handshake return to
+    // idle before the next one.
+    fabric_period = hclk_period;
+    hclk_period   = 40.0;
+    repeat (2) @(posedge hclk);
+    for (int i = 0; i < 4; i++) begin
+      expected = (i & 1) ? {30'd0, POLICY_DEFAULT.law_enable, POLICY_DEFAULT.ecn_enable}
+                         : {POLICY_DEFAULT.interval, POLICY_DEFAULT.target_ns};
+      id = u_ahb.post(1, 2'd2, i >= 2, policy_address(202, i & 1), 3'd2, 3'd0, expected);
+      u_ahb.wait_done(id, data, result);
+      if (result != RESPONSE_OKAY || (i < 2 && data !== expected))
+        fail($sformatf("policy access %0d on a slow hclk gives %h (response %0d)", i, data, result));
+      else if (u_ahb.latency(id) < hclk_period * 4.99 || u_ahb.latency(id) > hclk_period * 5.01)
+        fail($sformatf("policy access %0d on a slow hclk answered after %0.1f ns, expected four wait states",
+                       i, u_ahb.latency(id)));
+      u_ahb.forget(id);
+      repeat (4) @(posedge hclk);
+    end
+    hclk_period = fabric_period;
+    repeat (2) @(posedge hclk);
 
     // error responses
     expect_error(16'h000C, 0, 3'd2, "read of an unmapped address");
