@@ -74,6 +74,61 @@ global_connect
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# =============================================================================
+# Gated branch balance
+# =============================================================================
+# The tree builder balances the branches behind clock gates coarsely, and
+# those a level shorter than the free tree clocked their registers up to 40 ps
+# before the mean. Each gate whose registers arrive on average more than
+# 10 ps early drives its branch through one more buffer.
+set gate_of {}
+set arrival_of {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [$pin instance] ref_name]
+    if {[regexp {^(BUF|INV|CKINV|ICG|HB)} $master]} continue
+    set gate ""
+    set root ""
+    set load $pin
+    while {$load ne ""} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+        if {$driver eq ""} {
+            set root [get_full_name [get_ports -quiet -of_objects [get_nets -of_objects $load]]]
+            break
+        }
+        set cell [$driver instance]
+        set load ""
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            if {$gate eq ""} { set gate [get_full_name $cell] }
+            set load [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+        } elseif {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+            set load [get_pins -of_objects $cell -filter "lib_pin_name==A"]
+        }
+    }
+    if {$root ne "clk"} continue
+    dict set arrival_of $pin [get_property $pin arrival_max_rise]
+    dict lappend gate_of $gate $pin
+}
+set clk_mean [expr {[tcl::mathop::+ {*}[dict values $arrival_of]] / [dict size $arrival_of]}]
+
+set delayed 0
+dict for {gate pins} $gate_of {
+    if {$gate eq ""} continue
+    set times [lmap pin $pins {dict get $arrival_of $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean > $clk_mean - 10.0} continue
+    set output [get_pins -of_objects [get_cells $gate] -filter "direction==output"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $output] \
+        -buffer_name clock_balance_$delayed -net_name clock_balance_net_$delayed
+    puts [format "post_cts: %s branch (%d registers) %.1f ps before the mean, one buffer added" \
+        $gate [llength $pins] [expr {$clk_mean - $mean}]]
+    incr delayed
+}
+if {$delayed} {
+    global_connect
+    source $::env(FUNC_SDC)
+    estimate_parasitics -placement
+}
 puts "post_cts: WNS [format %.1f [worst_slack -max]] ps before repair"
 
 # setup and hold repair
