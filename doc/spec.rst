@@ -679,6 +679,14 @@ edge, so a lookup that is in S as a line hit is counted first, and a
 retirement write is refused when a hit write uses the same way SRAM in any
 set. The testbench has a case for each (same_queue and set_conflict).
 
+9.1 RTL freeze
+--------------
+
+The RTL in rtl/ is frozen as of commit cd7a7b4, the last commit that changed
+it. Any later change to rtl/ must name its reason, which is a sign-off or
+timing report, a review finding or a failing test, and must pass the full
+testbench, coverage and mutant runs before it lands.
+
 10 Sizes and margins
 ====================
 
