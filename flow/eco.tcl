@@ -19,8 +19,23 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PROJECT)/flow/set_rc.tcl
 set_propagated_clock [all_clocks]
+source $::env(PROJECT)/flow/routing_layers.tcl
+source $::env(PROJECT)/flow/global_route.tcl
+
+# Extracted parasitics reach only the first corner of the session, which left
+# the slow corner without wire load (setup +79 ps against sign-off's -44 ps).
+# They go through a SPEF that each corner reads.
+set spef [file rootname $::env(ECO_OUTPUT)]_extracted.spef
+file mkdir [file dirname $spef]
+proc extract_corners {} {
+    global spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner SS_aged $spef
+    read_spef -corner FF $spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_corners
 
 proc summary {label} {
     puts [format "eco: %-7s setup WNS %7.1f ps (%d), hold WNS %7.1f ps (%d), %d slew, %d capacitance" $label \
@@ -67,7 +82,9 @@ dict for {name net} $rerouted {
     }
 }
 puts "eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental
+# Congestion left here is the detailed router's to clear, and the sign-off
+# routing check judges the result.
+global_route -end_incremental -allow_congestion
 
 # routing
 detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -80,7 +97,7 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fillers
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_corners
 summary after
 
 file mkdir [file dirname $::env(ECO_OUTPUT)]

@@ -67,6 +67,14 @@ what   = "unread_input"
 names  = ["htrans[0]", "hburst", "hprot", "hmastlock"]
 reason = "a register slave treats SEQ like NONSEQ and has no use for burst type, protection or lock"
 
+[[allow]]
+what   = "constant_output"
+names  = ["cm_req_data[127]", "cm_req_data[126]", "cm_req_data[125]", "cm_req_data[124]",
+          "cm_req_data[123]", "cm_req_data[122]", "cm_req_data[121]", "cm_req_data[120]",
+          "cm_req_data[119]", "cm_req_data[118]", "cm_req_data[117]", "cm_req_data[116]",
+          "cm_req_data[115]", "cm_req_data[114]"]
+reason = "bits 127 to 114 of a context line are reserved and written as zero"
+
 # =============================================================================
 # Scan
 # =============================================================================
