@@ -68,11 +68,26 @@ if {[catch {
 
 # annotation
 # Outputs without a net (unused sum outputs, dummy clock loads) are listed
-# as unannotated too. Any other unannotated driver fails the check.
+# as unannotated too, and so are drivers of a net without any load (unread
+# input ports, unused SRAM read bits, spare tie cells), because such a net has
+# no routing to extract. Both are counted in the report and left out. Any
+# other unannotated driver fails the check.
+proc load_count {pin} {
+    set count 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {$other ne $pin && [$other is_load]} { incr count }
+    }
+    $pins finish
+    return $count
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
 set unannotated {}
+set unloaded 0
 set listed 0
 foreach line $annotation {
     if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
@@ -83,7 +98,16 @@ foreach line $annotation {
     } elseif {$listed && [regexp {^\s+(\S+)$} $line -> name]} {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} { give_up "annotation report names $name, which is not a pin" }
-        if {[$pin is_top_level_port] || [$pin net] ne "NULL"} { lappend unannotated $name }
+        if {![$pin is_top_level_port] && [$pin net] eq "NULL"} {
+            incr unloaded
+            continue
+        }
+        if {[catch {load_count $pin} loads]} { give_up "loads of $name not read: $loads" }
+        if {$loads} {
+            lappend unannotated $name
+        } else {
+            incr unloaded
+        }
     } elseif {[string trim $line] ne ""} {
         give_up "annotation report line not understood: $line"
     }
@@ -193,7 +217,7 @@ foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
 # =============================================================================
 note "database      $database"
 note "constraints   [file tail $sdc] (SIGNOFF_ROLE=fast, clock tree built)"
-note "parasitics    extracted with [file tail $platform/rcx_patterns.rules]"
+note "parasitics    extracted with [file tail $platform/rcx_patterns.rules], $unloaded drivers without loads left unannotated"
 note [format "%-32s %10d" "clock gates timed as buffers" $opened]
 note [format "%-32s %10d" "register clock pins" $clock_pins]
 note [format "%-32s %10d" "unclocked at the active edge" [llength $unclocked]]
