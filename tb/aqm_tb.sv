@@ -307,14 +307,14 @@ module aqm_tb;
       end
     end
 
-    // Verdicts
-    if (vrd_valid === 1'b1 && vrd_ready === 1'b1) begin
+    // Verdicts, once the first reset has cleared the port
+    if (checks_armed && vrd_valid === 1'b1 && vrd_ready === 1'b1) begin
       if (rst_n !== 1'b1 && !reset_edge)
         fail($sformatf("verdict %h sent while rst_n is low", vrd_data));
       else
         scoreboard.verdict(vrd_data, cycle);
     end
-    if (vrd_valid === 1'b1 && vrd_data[1:0] == 2'd3)
+    if (checks_armed && vrd_valid === 1'b1 && vrd_data[1:0] == 2'd3)
       fail($sformatf("verdict code 3 on queue 0x%03h", vrd_data[19:8]));
     if (checks_armed && rst_n === 1'b1 && verdict_held && (vrd_valid !== 1'b1 || vrd_data !== held_verdict))
       fail($sformatf("verdict %h withdrawn or changed while waiting for vrd_ready", held_verdict));
@@ -330,7 +330,7 @@ module aqm_tb;
     held_request = {cm_req_write, cm_req_queue, cm_req_data};
 
     // Context memory writes
-    if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b1) begin
+    if (checks_armed && cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b1) begin
       if (rst_n !== 1'b1 && !reset_edge)
         fail("context-memory write sent while rst_n is low");
       scoreboard.memory_write(cm_req_queue, cm_req_data);
@@ -338,7 +338,7 @@ module aqm_tb;
     // A read sent on the edge that returns the queue's first fill still counts
     // as a second read.
     if (cm_req_valid === 1'b1 && cm_req_ready === 1'b1 && cm_req_write === 1'b0) begin
-      if (rst_n !== 1'b1 && !reset_edge)
+      if (checks_armed && rst_n !== 1'b1 && !reset_edge)
         fail("context-memory read sent while rst_n is low");
       if (fill_waiting.exists(cm_req_queue))
         fail($sformatf("second fill read of queue 0x%03h while its first is outstanding", cm_req_queue));
@@ -662,6 +662,9 @@ module aqm_tb;
     rst_n   = 1'b0;
     hresetn = 1'b0;
     repeat (4) @(posedge clk);
+    // A write taken before the reset acted carries power-up contents, so the
+    // peer's image starts empty.
+    u_context_memory.clear();
     checks_armed = 1;
     repeat (4) @(posedge clk);
     @(negedge hclk);

@@ -42,8 +42,12 @@ module aqm_tb_context_memory (
   int unsigned  writes;
   int unsigned  latest_response;
 
+  // Test the key before reading it. Verilator reads both arms of a wide ?:,
+  // and the read adds a missing key holding the array's randomized default.
   function automatic logic [127:0] line(int queue);
-    return memory.exists(queue) ? memory[queue] : '0;
+    if (memory.exists(queue))
+      return memory[queue];
+    return '0;
   endfunction
 
   function automatic void clear();

@@ -96,7 +96,11 @@ package aqm_tb_scoreboard_pkg;
 
     function context_t line_of(int queue);
       if (!lines.exists(queue)) begin
-        lines[queue] = mirror.exists(queue) ? context_t'(mirror[queue]) : context_t'('0);
+        // A read of a missing key would add it, so the key is tested first
+        if (mirror.exists(queue))
+          lines[queue] = context_t'(mirror[queue]);
+        else
+          lines[queue] = '0;
         history[queue].push_back(lines[queue]);
       end
       return lines[queue];
