@@ -15,3 +15,9 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 07,6e7f07e (PEB 14),clock tree,,-18.1,-0.16,+0.1 (FF),,,,
 07,6e7f07e (PEB 14),global route,,-42.2,-0.53,,0,,,
 07,6e7f07e (PEB 14),detailed route and GDS,63037,,,,,1,31437,
+08,5ccfc81 (PEB 14),placement setup repair,51498,-6.2,-0.03,,,,,09_gated_branches_signoff.rst
+08,5ccfc81 (PEB 14),clock tree,,-18.1,-0.16,+36.5 (SS_aged),,,,09_gated_branches_signoff.rst
+09,4025757 (PEB 14),clock tree,,-18.1,-0.16,+4.3 (FF),,,,09_gated_branches_signoff.rst
+09,4025757 (PEB 14),global route,,-67.4,-0.73,+15.0 (FF),0,,,09_gated_branches_signoff.rst
+09,4025757 (PEB 14),detailed route and GDS,63000,,,,,1,31437,09_gated_branches_signoff.rst
+09,4025757 (PEB 14),sign-off (extracted),63000,-44.3,-0.42,+1.0 (FF),,1,31437,09_gated_branches_signoff.rst
