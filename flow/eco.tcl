@@ -46,9 +46,19 @@ proc summary {label} {
 summary before
 
 # cells as routed
+# Pin swapping changes the nets on a cell without moving it, so the nets of
+# every pin are kept too.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
 set routed {}
 foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set routed [$inst getName] [cell_state $inst]
 }
 
 # repair
@@ -63,17 +73,27 @@ detailed_placement
 check_placement
 
 # wires of changed cells
-# Every net on a new, resized or moved cell loses its wire and is routed again.
+# Every net that a new, resized, moved or pin-swapped cell is on, now or as
+# routed, loses its wire and is routed again. A net that a removed cell was on
+# is routed again too.
 set rerouted {}
+set names {}
 foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [cell_state $inst]
     set name [$inst getName]
+    dict set present $name 1
     if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
-    }
+    lappend names {*}[lindex $now 3]
+    if {[dict exists $routed $name]} { lappend names {*}[lindex [dict get $routed $name] 3] }
+}
+dict for {name state} $routed {
+    if {![dict exists $present $name]} { lappend names {*}[lindex $state 3] }
+}
+foreach name [lsort -unique $names] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted $name $net
 }
 dict for {name net} $rerouted {
     set wire [$net getWire]
