@@ -177,7 +177,19 @@ that the repair did not touch, and 1,677 broken nets. The cause is not found.
 The slack, slew and routing misses therefore stand as run 09's final database
 gives them.
 
-6 Not run
+6 Sign-off with the open list
+-----------------------------
+
+With the testbench fix, the [[allow]] entry for the reserved bits and
+signoff/pending in place, ``signoff run signoff/sapodilla_aqm.toml --record``
+on the same final database at commit bcc3226 took 12 minutes and ended::
+
+    SIGNOFF OPEN sapodilla_aqm (not signed off): 24 passed; open: routing, ir, slack, electrical
+
+gatesim passed 24 of 24 runs and structure 7 of 7. Every other figure equals
+that of section 3.
+
+7 Not run
 ---------
 
 ``make signoff`` was not run end to end, because its ECO stage fails. The

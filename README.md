@@ -25,6 +25,9 @@ repairs the routed database (setup -44.3 to -9.1 ps on estimated parasitics, 43 
 buffers) but its detailed routing of the changed nets fails, so no ECO database exists yet, and `make signoff`,
 which signs off the ECO's database, has not run end to end.
 
+On the final database of run 09, `signoff run signoff/sapodilla_aqm.toml` at commit bcc3226 gives SIGNOFF OPEN:
+24 checks pass, and routing, ir, slack and electrical fail with every failing item listed in signoff/pending.
+
 Figures below come from run 09 unless the source says otherwise. Sign-off figures come from
 `signoff run signoff/sapodilla_aqm.toml --record` on the final database of run 09 (runs/signoff.csv,
 runs/09_gated_branches_signoff.rst), own-check figures from runs/09_own_checks.txt.
