@@ -174,8 +174,19 @@ wires were left on the wrong pins. The third attempt also removed the wires of
 every net that a changed cell was on before the repair (3,158 nets), and ended
 the same way, with 10,233 'pin not visited' errors on repair nets and on nets
 that the repair did not touch, and 1,677 broken nets. The cause is not found.
-The slack, slew and routing misses therefore stand as run 09's final database
-gives them.
+
+A fourth attempt, not committed, removed the wires of every signal and clock
+net after the repair and routed the whole block again on a fresh global route.
+Detailed routing finished (58 minutes, one violation left), but with
+extracted parasitics the result was much worse than the routed database it
+started from::
+
+    eco: after   setup WNS  -199.0 ps (61), hold WNS    11.5 ps (0), 114 slew, 0 capacitance
+
+The fresh global route had neither the flow's timing repair nor its
+incremental history, so the long nets of the Newton step took poorer routes.
+That database was not signed off and the change was dropped. The slack, slew
+and routing misses therefore stand as run 09's final database gives them.
 
 6 Sign-off with the open list
 -----------------------------
