@@ -580,8 +580,10 @@ edge, AHB-Lite, the time base, clocks and resets on the north edge, and the
 test ports on the south edge.
 
 Signals route on M1 to M7 and power on M8 and M9 only. M1 and M2 carry the
-follow-pin rails. M9 straps (1.2 um wide at a pitch of 5.376 um) run
-north-south and reach the rails through single-column via stacks. M8 straps
+follow-pin rails. M9 straps (0.48 um wide, each net at a pitch of 2.688 um) run
+north-south and reach the rails through single-column via stacks. The pitch
+follows the SRAMs' static drop: each single-cut stack to their M4 pins is
+about 46 ohm, and at twice this pitch the drop reached 2.87% (run 09). M8 straps
 run east-west over the SRAM row only, with via stacks to the macros' M4 pins.
 M8 is parallel to the M2 rails, so an M8 strap over the rows would cut the
 rails of the other net beneath it off from M9. Every M9 strap is a block pin.

@@ -19,6 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # free track next to the centre. Pitch and strap spacing are whole multiples
 # of three M7 tracks, and the pitch is short enough for every channel between
 # SRAMs to hold a strap of each net.
+# Each stack is one cut on every via layer, about 46 ohm from M9 to M4, and
+# the SRAMs draw their current through the stacks on their M4 pins. With a
+# 5.376 um pitch the drop at u_tag.u_macro was 2.87% (run 09), so the straps
+# stand at half that pitch. They are 0.48 um wide: along a full-height strap
+# M9 needs 0.5 um of spacing from 0.5 um wide up (1.0 um from 1.0 um up), and
+# the block pins feed each strap along its whole length, so its width adds
+# little.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -28,9 +35,9 @@ set track_group [expr {double($m7_step) / $dbu}]
 set reserved    [expr {double($m7_origin) / $dbu + 2.0 * $track_group / 3.0}]
 set free_centre [expr {$reserved + $track_group / 2.0}]
 
-set m9_width   1.200
-set m9_pitch   [expr {28 * $track_group}]
-set m9_spacing [expr {14 * $track_group - $m9_width}]
+set m9_width   0.480
+set m9_pitch   [expr {14 * $track_group}]
+set m9_spacing [expr {7 * $track_group - $m9_width}]
 set m9_offset  [expr {$free_centre - double([$core xMin]) / $dbu}]
 while {$m9_offset < 1.0} {
     set m9_offset [expr {$m9_offset + $track_group}]
