@@ -13,6 +13,9 @@ foreach lib $::env(FF_LIB_FILES) {
 }
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
+# The flow's cell exclusions hold here too: without them repair_design strung
+# HB1xp67 cells as wire repeaters (322 ps of slew into u_law.u_increment).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # constraints and parasitics
 set ::clock_tree_built 1
@@ -69,14 +72,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Cells that repair left as routed are LOCKED while the new and resized ones
+# are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
-# wires of changed cells
-# Every net that a new, resized, moved or pin-swapped cell is on, now or as
-# routed, loses its wire and is routed again. A net that a removed cell was on
-# is routed again too.
-set rerouted {}
+# changed cells
+# A net that a new, resized, moved or pin-swapped cell is on, now or as
+# routed, or that a removed cell was on, has changed.
+set changed {}
 set names {}
 foreach inst [$block getInsts] {
     set now [cell_state $inst]
@@ -93,18 +108,28 @@ foreach name [lsort -unique $names] {
     if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted $name $net
+    dict set changed $name $net
 }
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $rerouted] nets to route again"
+puts "eco: [dict size $changed] nets changed"
+# The global router routes the changed nets and writes their guides.
 # Congestion left here is the detailed router's to clear, and the sign-off
 # routing check judges the result.
 global_route -end_incremental -allow_congestion
+
+# wires
+# The detailed router, run on the changed nets alone, stopped with broken
+# nets and a crash (checkConnectivity on nets it had not been given), so every
+# signal wire goes and each net is routed again along its guide.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $destroyed signal wires to route again"
 
 # routing
 detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
