@@ -27,6 +27,13 @@ def digest(text, inputs):
     return hasher.hexdigest()
 
 
+def dry_run():
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if any(flag in ("--just-print", "--dry-run", "--recon") for flag in flags):
+        return True
+    return bool(flags) and not flags[0].startswith("-") and "n" in flags[0]
+
+
 def main():
     argv = sys.argv[1:]
     if "--" not in argv:
@@ -43,6 +50,13 @@ def main():
 
     stamp = args.stamps / args.name
     wanted = digest(args.text, args.inputs)
+    # make -n still runs a recipe line that calls $(MAKE), so a dry run
+    # would run the stage's sub-make as a dry run and stamp it as built.
+    # A stage after one that would run is judged by the old stamps here.
+    if dry_run():
+        state = "up to date" if stamp.is_file() and stamp.read_text().strip() == wanted else "would run"
+        print(f"{args.name}: {state}: {' '.join(command)}")
+        return 0
     outputs_present = all(Path(name).exists() for name in args.outputs)
     if outputs_present and stamp.is_file() and stamp.read_text().strip() == wanted:
         print(f"{args.name}: up to date")
