@@ -69,8 +69,61 @@ foreach inst [$block getInsts] {
 # global router keeps the routed nets as they are.
 remove_fillers
 global_route -start_incremental
+
+# A net that repair creates has no extracted parasitics, so the timing repair
+# sees it with wire load models. In run 10 the slew repair put two buffers on
+# each D net of the Newton step's setup misses (rec_e3[13]: +29 ps), and the
+# setup repair, which saw -23 ps, ended at -65 ps once routed. So the D nets of
+# the setup misses keep their wire through the slew repair, and the setup
+# repair only resizes cells, swaps Vt and swaps pins, which leaves every net's
+# extracted parasitics in place.
+set critical {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set net [get_nets -quiet -of_objects [get_property $path_end endpoint]]
+    if {$net ne ""} { lappend critical $net }
+}
+puts "eco: [llength $critical] D nets of setup misses kept out of the slew repair"
+if {[llength $critical]} { set_dont_touch $critical }
 repair_design
-repair_timing -setup -verbose
+if {[llength $critical]} { unset_dont_touch $critical }
+
+# Outputs that the slew repair leaves over the SDC's limit are driven over
+# long wires past the SRAM row (cm_req_queue from the channel at x 80 um to
+# the east edge). Their driver becomes the strongest buffer and a second one
+# stands midway, where detailed placement finds it a site.
+set port_buffer BUFx16f_ASAP7_75t_R
+set port_slew_limit 100.0
+set dbu [$block getDbUnitsPerMicron]
+set port_repeaters 0
+foreach port [all_outputs] {
+    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    if {$slew <= $port_slew_limit} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    set driver_master ""
+    if {[llength $drivers] == 1} { set driver_master [[[[lindex $drivers 0] getInst] getMaster] getName] }
+    if {[llength [$net getITerms]] != 1 || ![string match BUF* $driver_master]} {
+        puts "eco: [get_full_name $port] slew [format %.1f $slew] ps left as it is (driver $driver_master)"
+        continue
+    }
+    set inst [[lindex $drivers 0] getInst]
+    replace_cell [$inst getName] $port_buffer
+    lassign [$inst getLocation] x0 y0
+    set box [$bterm getBBox]
+    set x [expr {($x0 + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $dbu}]
+    set y [expr {($y0 + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+        -buffer_name port_repeater_$port_repeaters
+    puts [format "eco: %s slew %.1f ps, driver %s to %s, repeater at (%.1f, %.1f) um" \
+        [get_full_name $port] $slew [$inst getName] $port_buffer $x $y]
+    incr port_repeaters
+}
+
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Cells that repair left as routed are LOCKED while the new and resized ones
 # are legalized, so that only those move.
