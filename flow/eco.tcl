@@ -195,9 +195,11 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fillers
 global_connect
 
-extract_corners
-summary after
-
+# The database is written before extraction, which drops the detailed
+# router's patches (run 11 lost them: 20,053 V1 enclosure markers in the GDS).
 file mkdir [file dirname $::env(ECO_OUTPUT)]
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+
+extract_corners
+summary after

@@ -6,12 +6,14 @@ include = "signoff/sapodilla_aqm.limits.toml"
 design  = "design.json"
 
 # The layout databases come from make final. A run on another database
-# names it with -D results=FOLDER.
+# names it with -D results=FOLDER (make signoff: the ECO's folder). The
+# synthesized netlist is always the flow's own, which the ECO doesn't write.
 [vars]
 results = "build/flow/orfs/results/asap7/sapodilla_aqm/base"
+synthesis = "build/flow/orfs/results/asap7/sapodilla_aqm/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
