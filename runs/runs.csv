@@ -21,3 +21,9 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 09,4025757 (PEB 14),global route,,-67.4,-0.73,+15.0 (FF),0,,,09_gated_branches_signoff.rst
 09,4025757 (PEB 14),detailed route and GDS,63000,,,,,1,31437,09_gated_branches_signoff.rst
 09,4025757 (PEB 14),sign-off (extracted),63000,-44.3,-0.42,+1.0 (FF),,1,31437,09_gated_branches_signoff.rst
+10,d1a65e8 ECO on run 09 (PEB 14),ECO and sign-off of slack and slew (extracted),,-65.1,-0.61,+2.5 (FF),,,31437,10_eco_reroute.rst
+11,6cfa130 (PEB 14),placement setup repair,51498,-7.2,-0.10,,,,,11_grid_eco_signoff.rst
+11,6cfa130 (PEB 14),clock tree,,-25.6,-0.34,+0.3 (FF),,,,11_grid_eco_signoff.rst
+11,6cfa130 (PEB 14),global route,,-55.8,-0.73,+15.0 (FF),0,,,11_grid_eco_signoff.rst
+11,6cfa130 (PEB 14),detailed route and GDS (before ECO),,-52.1,,+5.7 (FF),,1,31437,11_grid_eco_signoff.rst
+11,6cfa130 (PEB 14),ECO and sign-off (extracted),63365,-52.1,-0.48,+0.9 (FF),,32918,31437,11_grid_eco_signoff.rst
