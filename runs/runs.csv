@@ -27,3 +27,8 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 11,6cfa130 (PEB 14),global route,,-55.8,-0.73,+15.0 (FF),0,,,11_grid_eco_signoff.rst
 11,6cfa130 (PEB 14),detailed route and GDS (before ECO),,-52.1,,+5.7 (FF),,1,31437,11_grid_eco_signoff.rst
 11,6cfa130 (PEB 14),ECO and sign-off (extracted),63365,-52.1,-0.48,+0.9 (FF),,32918,31437,11_grid_eco_signoff.rst
+13,eba9578 (PEB 14),placement setup repair,51498,-7.2,-0.10,,,,,13_full_signoff.rst
+13,eba9578 (PEB 14),clock tree,,-25.6,-0.34,+0.3 (FF),,,,13_full_signoff.rst
+13,eba9578 (PEB 14),global route,,-55.8,-0.73,,0,,,13_full_signoff.rst
+13,eba9578 (PEB 14),detailed route and GDS (before ECO),,-52.1,,+5.7 (FF),,1,31437,13_full_signoff.rst
+13,eba9578 (PEB 14),ECO and sign-off (extracted),63365,-52.1,-0.48,+0.9 (FF),,1,31437,13_full_signoff.rst
