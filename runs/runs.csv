@@ -32,3 +32,4 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 13,eba9578 (PEB 14),global route,,-55.8,-0.73,,0,,,13_full_signoff.rst
 13,eba9578 (PEB 14),detailed route and GDS (before ECO),,-52.1,,+5.7 (FF),,1,31437,13_full_signoff.rst
 13,eba9578 (PEB 14),ECO and sign-off (extracted),63365,-52.1,-0.48,+0.9 (FF),,1,31437,13_full_signoff.rst
+14,ECO of run 13 with SRAM clock buffers (not kept),ECO and sign-off (extracted),,-55.6,-0.51,-0.09 (FF),,1,31437,14_sram_clock_eco.rst

@@ -68,7 +68,10 @@ runs/13_own_checks.txt). Later commits change only documents.
   the slew repair.
 - One M4 spacing marker is left by detailed routing beside u_policy.u_macro.
 - clk skew is 65.2 ps at SS_aged against 58.8 ps. The registers alone spread 54.8 ps, and u_way0 to u_way2,
-  whose clock pins hang one level above the leaves, arrive up to 10.5 ps before the earliest register.
+  whose clock pins hang one level above the leaves, arrive up to 10.5 ps before the earliest register. Run 14
+  buffered those three SRAM clocks in the ECO and met the skew (54.2 ps), but the sign-off then failed hold at
+  FF by 0.09 ps on one input path, so the change was not kept (runs/14_sram_clock_eco.rst). It needs a hold
+  margin in the ECO that covers the 3% clock derate.
 - 325 of the 433 clock nets above the leaves carry short M2 to M5 runs away from their pins. The global router
   keeps 410 of them on M6 and M7, and the detailed router, which has no per-net layer limit, adds the rest.
 - Hold at FF with the 3% clock derate misses by 0.3 ps in shift and capture on one input path.
