@@ -100,3 +100,8 @@ max = 2.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6.0
+
+# Outline at RTL freeze: 1.4:1, 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 31440.0
