@@ -881,6 +881,21 @@ slow the leaf buffers on that net, whose registers then arrive latest. The
 clock tree stage keeps for each SRAM the buffer size, or none, that gives the
 least spread of all clk sinks.
 
+The tree builder places its buffers on the points of an H-tree, and a point
+that falls on an SRAM moves to the nearest free site. A leaf buffer whose
+farthest register then lies more than 20 um away is placed at the centre of
+its registers, together with the dummy loads of its net. The wire estimate of
+the clock tree stage is that of M6 and M7, which leaf nets do not use, so such
+a leaf looks fast until it is routed. In run 20 the leaves of the MSHR lines
+stood east of u_way3 with their registers west of it, and gave 152 ps of
+clock transition and the latest arrivals of the tree.
+
+The registers of rec_e3 (section 3.2) take their clock one buffer late. The
+path into them from the E2 registers was the worst of the block in run 20
+(-28.8 ps at SS_aged), while the paths out of them had 82.1 ps and hold into
+them 140 ps to spare. The clock tree stage keeps the buffer size, or none,
+that gives the best setup slack into and out of rec_e3.
+
 10.8 Hold margin
 ----------------
 

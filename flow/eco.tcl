@@ -75,7 +75,10 @@ global_route -start_incremental
 # Newton step and ended at -65 ps once routed. The setup repair therefore only
 # resizes cells, swaps Vt and swaps pins, which leaves every net's extracted
 # parasitics in place.
-repair_design
+# A buffer that the slew repair adds is sized on estimated wires, and the one
+# it put on a D net of rec_e3 in run 20 drove 112 ps once routed, so the
+# repair aims 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20
 
 # Outputs that the slew repair leaves over the SDC's limit are driven over
 # long wires past the SRAM row (cm_req_queue from the channel at x 80 um to

@@ -5,6 +5,97 @@
 
 set block [ord::get_db_block]
 
+# =============================================================================
+# Leaf buffers next to their registers
+# =============================================================================
+# The tree builder puts its buffers on the points of an H-tree and moves those
+# that land on an SRAM to the nearest free site. The registers of the MSHR
+# lines lie in the channel between u_way2 and u_way3, while the tree points
+# fall on u_way3, so their leaf buffers stood east of u_way3 and drove their
+# registers across it, 40 to 60 um away. The tree's wire estimate is the one
+# of M6 and M7, but a leaf net routes on the lower layers, and after routing
+# these leaves gave 150 ps of clock transition and the latest registers of
+# the tree (run 20). A leaf buffer whose farthest register lies more than
+# 20 um away moves, with the dummy loads of its net, to the centre of its
+# registers, where that centre is clear of the SRAMs and their halo, and the
+# moves are legalised before any arrival is measured.
+set dbu [$block getDbUnitsPerMicron]
+# The rows stand 2 um clear of the SRAMs (MACRO_ROWS_HALO_X in config.mk,
+# which ORFS clears before this stage).
+set halo_dbu [expr {round(2.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+                              [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+proc on_macro {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    # registers give the centre; the tree builder's dummy loads (clkload*,
+    # cells that drive no net) go with the buffer
+    set points {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { set points {}; break }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set drives 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set drives 1 }
+            }
+            # a load that drives a net of its own is a level of the tree
+            if {$drives} { set points {}; break }
+            lappend dummies $inst
+            continue
+        }
+        if {[regexp {DFF|SDF} $master]} { lappend points [$inst getLocation] }
+    }
+    if {![llength $points]} continue
+    lassign [$driver_inst getLocation] dx dy
+    set sx 0
+    set sy 0
+    foreach point $points { lassign $point x y; incr sx $x; incr sy $y }
+    set cx [expr {$sx / [llength $points]}]
+    set cy [expr {$sy / [llength $points]}]
+    set from_driver 0
+    set from_centre 0
+    foreach point $points {
+        lassign $point x y
+        set from_driver [expr {max($from_driver, abs($x - $dx) + abs($y - $dy))}]
+        set from_centre [expr {max($from_centre, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$from_driver <= 20 * $dbu || $from_centre > $from_driver - 10 * $dbu} continue
+    if {[on_macro $cx $cy $macro_boxes]} continue
+    foreach inst [concat [list $driver_inst] $dummies] {
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "post_cts: %s and %d dummy loads moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest register %.1f um, then %.1f um" \
+        [$driver_inst getName] [llength $dummies] [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] \
+        [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+        [expr {double($from_driver) / $dbu}] [expr {double($from_centre) / $dbu}]]
+    incr moved
+}
+puts "post_cts: $moved leaf buffers moved to their loads"
+if {$moved} {
+    detailed_placement
+}
+
 # leaf nets of each tree
 # A leaf net drives at least one register. Nets that drive only clock gates
 # are left out, because the tree builder clocks the gates early on a tree of
@@ -205,6 +296,85 @@ if {$sram_buffers} {
     source $::env(FUNC_SDC)
     estimate_parasitics -placement
 }
+# =============================================================================
+# Useful skew at the Newton step's E3 registers
+# =============================================================================
+# The block's worst setup path runs from the E2 registers of the Newton step
+# into rec_e3 (u_law.u_increment, specification 3.2), whose launching
+# registers lie on a later branch of the tree. In run 20 at SS_aged that path
+# missed by 28.8 ps after routing, while the paths out of rec_e3 into
+# drop_next_e4 had 82.1 ps to spare and hold into rec_e3 had 140 ps. The
+# registers of rec_e3 therefore take their clock through one more buffer on
+# each leaf net that clocks them. Each size of the tree's buffers is tried,
+# and the one that gives the best of the two setup slacks (into rec_e3 and
+# out of it) is kept, or none if none is better. The hold repair below sees
+# the later clock.
+set skew_cells [get_cells -hierarchical u_law.u_increment.rec_e3_copy*]
+set ::skew_clock [get_pins -of_objects $skew_cells -filter "lib_pin_name==CLK"]
+set ::skew_data  [get_pins -of_objects $skew_cells -filter "lib_pin_name==D"]
+set ::skew_output [get_pins -of_objects $skew_cells -filter "direction==output"]
+if {![llength $::skew_clock]} {
+    error "post_cts: no rec_e3 register found for the useful skew"
+}
+set skew_groups {}
+foreach pin $::skew_clock {
+    dict lappend skew_groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+# The slack of a pin is that of the worst path through it.
+proc skew_slack {} {
+    set slacks [lmap pin [concat $::skew_data $::skew_output] {get_property $pin slack_max}]
+    return [tcl::mathfunc::min {*}$slacks]
+}
+set best_skew ""
+set best_skew_slack [skew_slack]
+set trials [list [format "none %.1f" $best_skew_slack]]
+foreach cell $::env(CTS_BUF_LIST) {
+    set added {}
+    dict for {net pins} $skew_groups {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+        lappend added [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name skew_e3 -net_name skew_e3_net]
+    }
+    estimate_parasitics -placement
+    set slack [skew_slack]
+    lappend trials [format "%s %.1f" $cell $slack]
+    if {$slack > $best_skew_slack} {
+        set best_skew $cell
+        set best_skew_slack $slack
+    }
+    if {[llength $added]} {
+        remove_buffers {*}$added
+    }
+    estimate_parasitics -placement
+}
+if {$best_skew ne ""} {
+    dict for {net pins} $skew_groups {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $best_skew -load_pins $pins -location $location \
+            -buffer_name skew_e3 -net_name skew_e3_net
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    }
+    global_connect
+    source $::env(FUNC_SDC)
+    estimate_parasitics -placement
+}
+puts [format "post_cts: rec_e3 skew buffers on %d leaf nets, worst setup slack into or out of rec_e3 (ps) %s, %s" \
+    [dict size $skew_groups] [join $trials {, }] [expr {$best_skew eq "" ? "none kept" : "$best_skew kept"}]]
+
 puts "post_cts: WNS [format %.1f [worst_slack -max]] ps before repair"
 
 # =============================================================================
