@@ -14,7 +14,7 @@ REPORTS   := $(BUILD)/reports
 RESULTS   := $(BUILD)/orfs/results/asap7/sapodilla_aqm/base
 STAGE     := $(PYTHON) flow/stage.py --stamps $(STAMPS)
 
-.PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan place do-place place-repair do-place-repair cts do-cts \
+.PHONY: all ci bench unit vectors model picture libs synth do-synth floorplan do-floorplan place do-place place-repair do-place-repair cts do-cts \
         global-route do-global-route route do-route final do-final eco do-eco flow-check signoff-early clean-flow
 all: place
 
@@ -89,12 +89,15 @@ do-synth:
 # Floorplan
 # =============================================================================
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/macros.tcl \
-                     flow/pins.tcl flow/tapcell.tcl flow/power_grid.tcl
+                     flow/pins.tcl flow/tapcell.tcl flow/power_grid.tcl flow/straps.tcl
 
 floorplan: synth
 	@$(STAGE) floorplan --text '$(ORFS_SETTINGS)' \
 	  --inputs $(STAMPS)/synth $(FLOORPLAN_SCRIPTS) $(SDC_FILE) flow/config.mk \
-	  --outputs $(RESULTS)/2_floorplan.odb -- $(ORFS) do-floorplan
+	  --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory do-floorplan
+
+do-floorplan:
+	$(ORFS) do-floorplan
 
 # =============================================================================
 # Placement
