@@ -216,6 +216,49 @@ verdict supply_layers [expr {$stray == 0}] "$stray supply straps off M1, M2, M8 
 verdict supply_pins [expr {$m9_straps > 0 && $unpinned == 0}] "$unpinned of $m9_straps M9 straps without a block pin"
 
 # =============================================================================
+# Row ends and M9 straps
+# =============================================================================
+# Every row end inside the core must lie at least 50 nm clear of every M9
+# strap. Under a strap that only partly covers the rails, pdngen centres the
+# via8_9 of the M2 to M9 stack on the covered part while via7_8 stays on its
+# M7 track, and the M8 fill between the offset enclosures breaks M8.L.1 and
+# M8.W.1. The verdict reads the straps and rows of the database itself.
+set clearance [expr {round(0.050 * [$block getDbUnitsPerMicron])}]
+set m9_spans {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+                lappend m9_spans [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+
+set row_ends 0
+set covered {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        if {$x == [$core xMin] || $x == [$core xMax]} continue
+        incr row_ends
+        foreach span $m9_spans {
+            lassign $span xmin xmax
+            if {$x > $xmin - $clearance && $x < $xmax + $clearance} { dict incr covered "$x $xmin $xmax" }
+        }
+    }
+}
+set hits 0
+dict for {where count} $covered {
+    lassign $where x xmin xmax
+    incr hits $count
+    puts "     $count row ends at [microns $x] um, M9 strap from [microns $xmin] to [microns $xmax] um"
+}
+verdict strap_rows [expr {[llength $m9_spans] > 0 && $row_ends > 0 && $hits == 0}] \
+    "$hits of $row_ends row ends within 50 nm of the [llength $m9_spans] M9 straps"
+
+# =============================================================================
 # M7 reservation
 # =============================================================================
 # Reserved tracks are index 2 modulo 3 from the origin of the M7 tracks. A

@@ -52,6 +52,30 @@ set strap [odb::dbSWire_create $vdd ROUTED]
 set reserved [expr {16 + 2 * 64 + 100 * 192}]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] [expr {$reserved - 16}] 10000 [expr {$reserved + 16}] 30000 STRIPE
 
+# a row ending under an M9 strap
+# The topmost row is cut short so that its east end lands in the middle of
+# the last VDD strap that lies wholly over it.
+set top_row ""
+foreach row [$block getRows] {
+    if {$top_row eq "" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} { set top_row $row }
+}
+set row_box [$top_row getBBox]
+set last_strap ""
+foreach swire [$vdd getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9" || [$sbox xMax] >= [$row_box xMax]} continue
+        if {$last_strap eq "" || [$sbox xMin] > [lindex $last_strap 0]} { set last_strap [list [$sbox xMin] [$sbox xMax]] }
+    }
+}
+set site    [$top_row getSite]
+set spacing [$top_row getSpacing]
+lassign [$top_row getOrigin] origin_x origin_y
+set sites [expr {(([lindex $last_strap 0] + [lindex $last_strap 1]) / 2 - $origin_x) / $spacing}]
+set orient [$top_row getOrient]
+set name [$top_row getName]
+odb::dbRow_destroy $top_row
+odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
+
 # scan chain 3 cut after its first flop
 proc next_scan_input {net} {
     foreach iterm [$net getITerms] {
