@@ -20,7 +20,7 @@ VIEWS_MODES     := func shift capture
 VIEWS_NETLIST  := $(VIEWS_DIR)/sapodilla_aqm.v $(VIEWS_DIR)/sapodilla_aqm.pg.v $(VIEWS_DIR)/sapodilla_aqm.spef
 VIEWS_SDC      := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sapodilla_aqm_$(mode).sdc)
 VIEWS_CORNERS  := SS_aged FF
-VIEWS_LIBERTY  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sapodilla_aqm_$(corner).lib)
+VIEWS_LIBERTY  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sapodilla_aqm_$(corner).lib $(VIEWS_DIR)/sapodilla_aqm_$(corner)_early.lib)
 VIEWS_ABSTRACT := $(VIEWS_DIR)/sapodilla_aqm.gds $(VIEWS_DIR)/sapodilla_aqm.lef
 
 .PHONY: views views-early views-check check-abstract check-gds check-timing-model
@@ -82,16 +82,20 @@ $(VIEWS_DIR)/sapodilla_aqm_%.sdc: constraints/%.sdc $(VIEWS_DIR)/sapodilla_aqm.s
 # =============================================================================
 # Timing models
 # =============================================================================
-# One session for each corner, with that corner's cell libraries alone.
+# One session for each corner, with that corner's cell libraries alone. It
+# writes the late model and the early one, which the chip reads with
+# read_liberty -max and -min. Make takes the shorter stem, so the early file
+# matches this rule with the corner as its stem.
 views_corner_libs = $(if $(filter FF,$(1)),$(VIEWS_FF_LIBS),$(VIEWS_SS_LIBS)) $(VIEWS_SRAM_LIBS)
+views_corner_models = $(VIEWS_DIR)/sapodilla_aqm_$(1).lib $(VIEWS_DIR)/sapodilla_aqm_$(1)_early.lib
 
-$(VIEWS_DIR)/sapodilla_aqm_%.lib: $(VIEWS_DIR)/sapodilla_aqm_func.sdc $(VIEWS_NETLIST) flow/views_open.tcl flow/views_timing.tcl \
-                                  flow/views_input_slew.tcl | $(VIEWS_DIR)/work
+$(VIEWS_DIR)/sapodilla_aqm_%.lib $(VIEWS_DIR)/sapodilla_aqm_%_early.lib: $(VIEWS_DIR)/sapodilla_aqm_func.sdc $(VIEWS_NETLIST) \
+                                  flow/views_open.tcl flow/views_timing.tcl flow/views_input_slew.tcl | $(VIEWS_DIR)/work
 	env VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_corner_libs,$*)" \
 	  sta -no_init -exit flow/views_input_slew.tcl > $(VIEWS_DIR)/work/input_slew_$*.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(VIEWS_DIR)/work/input_slew_$*.log; exit 1; }
-	$(call views_openroad,flow/views_timing.tcl,timing_$*,$@,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_corner_libs,$*)")
-	@tail -n 1 $(VIEWS_DIR)/work/timing_$*.log
+	  || { rm -f $(call views_corner_models,$*); tail -n 20 $(VIEWS_DIR)/work/input_slew_$*.log; exit 1; }
+	$(call views_openroad,flow/views_timing.tcl,timing_$*,$(call views_corner_models,$*),VIEWS_CORNER=$* VIEWS_LIBS="$(call views_corner_libs,$*)")
+	@tail -n 2 $(VIEWS_DIR)/work/timing_$*.log
 
 # =============================================================================
 # Read-back of the views
@@ -116,8 +120,9 @@ check-gds:
 	  klayout -b -r scripts/check_gds.py
 
 # The flat block and the model in a wrapper are timed with the same port
-# constraints, one OpenSTA session each. MODEL_EDIT names a sed script that
-# is applied to a copy of each model before it is read, for a test only.
+# constraints, one OpenSTA session each. The wrapper side reads the late and
+# early models of the corner as the chip does. MODEL_EDIT names a sed script
+# that is applied to a copy of each model before it is read, for a test only.
 MODEL_EDIT ?=
 
 check-timing-model:
@@ -125,13 +130,16 @@ check-timing-model:
 	for corner in $(VIEWS_CORNERS); do \
 	  if [ $$corner = FF ]; then libs="$(VIEWS_FF_LIBS) $(VIEWS_SRAM_LIBS)"; else libs="$(VIEWS_SS_LIBS) $(VIEWS_SRAM_LIBS)"; fi; \
 	  model=$(abspath $(VIEWS_DIR))/sapodilla_aqm_$$corner.lib; \
+	  early=$(abspath $(VIEWS_DIR))/sapodilla_aqm_$${corner}_early.lib; \
 	  if [ -n "$(MODEL_EDIT)" ]; then \
 	    sed -f $(MODEL_EDIT) $$model > $(VIEWS_DIR)/work/model_edited_$$corner.lib || status=1; \
+	    sed -f $(MODEL_EDIT) $$early > $(VIEWS_DIR)/work/model_edited_$${corner}_early.lib || status=1; \
 	    model=$(abspath $(VIEWS_DIR))/work/model_edited_$$corner.lib; \
+	    early=$(abspath $(VIEWS_DIR))/work/model_edited_$${corner}_early.lib; \
 	  fi; \
 	  for side in flat model; do \
 	    rm -f $(VIEWS_DIR)/work/ports_$${corner}_$$side.txt; \
-	    env VIEWS_DIR=$(abspath $(VIEWS_DIR)) MODEL_CORNER=$$corner MODEL_SIDE=$$side MODEL_LIB=$$model CELL_LIBS="$$libs" \
+	    env VIEWS_DIR=$(abspath $(VIEWS_DIR)) MODEL_CORNER=$$corner MODEL_SIDE=$$side MODEL_LIB=$$model MODEL_EARLY_LIB=$$early CELL_LIBS="$$libs" \
 	      sta -no_init -threads $(VIEWS_THREADS) -exit scripts/timing_model_ports.tcl > $(VIEWS_DIR)/work/ports_$${corner}_$$side.log 2>&1 \
 	      || { tail -n 20 $(VIEWS_DIR)/work/ports_$${corner}_$$side.log; status=1; }; \
 	  done; \

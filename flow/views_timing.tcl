@@ -114,10 +114,125 @@ puts -nonewline $file $text
 close $file
 
 # =============================================================================
+# Early model
+# =============================================================================
+# write_timing_model builds every clock-to-output arc from the late path. At
+# one corner the early path is faster, because the cell libraries give each
+# input pin a capacitance range and early analysis takes its low end. A
+# Liberty arc holds one delay, so the early arcs go into a second library,
+# which the chip reads with read_liberty -min. Its cell_rise and cell_fall
+# tables are those of the late model, moved by the early minus the late
+# arrival at the port, taken without derates and with the func SDC loads.
+unset_timing_derate
+
+set port_clocks [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set port_clocks [get_full_name $source] $clock
+    }
+}
+
+# clocked output arcs
+set arcs {}
+set pin ""
+set direction ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set direction ""
+    } elseif {[regexp {^\s*direction : (\w+);$} $line -> value]} {
+        set direction $value
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+        set related ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type] && $direction eq "output"} {
+        if {$type ni {rising_edge falling_edge}} {
+            error "views: $type arc to output $pin, the early model takes clocked outputs only"
+        }
+        if {![dict exists $port_clocks $related]} {
+            error "views: arc to $pin is related to $related, which carries no clock"
+        }
+        lappend arcs [list $pin $related $type]
+    }
+}
+if {![llength $arcs]} {
+    error "views: $library has no clock-to-output arc"
+}
+
+# early and late arrivals
+set offsets [dict create]
+foreach arc $arcs {
+    lassign $arc pin related type
+    set clock  [dict get $port_clocks $related]
+    set period [get_property $clock period]
+    set edge   [expr {$type eq "rising_edge" ? "-rise_from" : "-fall_from"}]
+    foreach transition {rise fall} {
+        set arrivals {}
+        foreach delay {min max} {
+            set paths [find_timing_paths $edge $clock -${transition}_to [get_ports $pin] \
+                -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths] != 1} {
+                error "views: [llength $paths] $delay paths from $related to $pin ($transition)"
+            }
+            set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+            if {![string is double -strict $arrival] || $arrival < 0 || $arrival > $period} {
+                error "views: $delay arrival $arrival at $pin ($transition) is outside one $related period"
+            }
+            lappend arrivals $arrival
+        }
+        lassign $arrivals early late
+        if {$early > $late} {
+            error "views: early arrival $early above late $late at $pin ($transition)"
+        }
+        dict set offsets "$pin $related $transition" [expr {$early - $late}]
+    }
+}
+
+# tables moved
+set early_lines {}
+set moved 0
+set pin ""
+set kind ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set direction ""
+    } elseif {[regexp {^\s*direction : (\w+);$} $line -> value]} {
+        set direction $value
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]
+              && $direction eq "output" && $type in {rising_edge falling_edge}
+              && $kind in {cell_rise cell_fall}} {
+        set offset [dict get $offsets "$pin $related [string range $kind 5 end]"]
+        set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $offset}]}]
+        set line "$head[join $values ,]$tail"
+        incr moved
+    }
+    lappend early_lines $line
+}
+if {$moved != 2 * [llength $arcs]} {
+    error "views: $moved delay tables moved for [llength $arcs] clock-to-output arcs"
+}
+set early_text [join $early_lines "\n"]
+if {![regsub "^library \\(sapodilla_aqm_$corner\\) \\\{" $early_text \
+        "library (sapodilla_aqm_${corner}_early) \{" early_text]} {
+    error "views: $library does not open with library (sapodilla_aqm_$corner)"
+}
+set early_library $views/sapodilla_aqm_${corner}_early.lib
+set file [open $early_library w]
+puts -nonewline $file $early_text
+close $file
+
+set shifts [lsort -real [dict values $offsets]]
+
+# =============================================================================
 # Summary
 # =============================================================================
 set model_pins [llength [regexp -all -inline {\n\s+pin\("[^"]+"\)} $text]]
-set arcs       [llength [regexp -all -inline {timing\(\)} $text]]
+set timing     [llength [regexp -all -inline {timing\(\)} $text]]
 set types      [dict create]
 foreach {match type} [regexp -all -inline {timing_type : (\w+);} $text] {
     dict incr types $type
@@ -125,4 +240,6 @@ foreach {match type} [regexp -all -inline {timing_type : (\w+);} $text] {
 if {$model_pins != [llength $signals]} {
     error "views: $library has $model_pins pins for [llength $signals] signal ports"
 }
-puts "views_timing: $corner, $model_pins pins, $arcs arcs ([join [lmap {type count} $types {list $type $count}] {, }]), $drivers driving cells replaced (clocks [join $removed {, }])"
+puts "views_timing: $corner, $model_pins pins, $timing arcs ([join [lmap {type count} $types {list $type $count}] {, }]), $drivers driving cells replaced (clocks [join $removed {, }])"
+puts [format "views_timing: %s early model, %d clock-to-output arcs moved by %.2f to %.2f ps" \
+    $corner [llength $arcs] [lindex $shifts 0] [lindex $shifts end]]

@@ -8,20 +8,21 @@ proc give_up {reason} {
     exit 1
 }
 
-foreach name {VIEWS_DIR MODEL_CORNER MODEL_SIDE MODEL_LIB CELL_LIBS} {
+foreach name {VIEWS_DIR MODEL_CORNER MODEL_SIDE MODEL_LIB MODEL_EARLY_LIB CELL_LIBS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "$name is not set" }
 }
 set views  $::env(VIEWS_DIR)
 set corner $::env(MODEL_CORNER)
 set side   $::env(MODEL_SIDE)
 set model  $::env(MODEL_LIB)
+set early  $::env(MODEL_EARLY_LIB)
 if {$side ni {flat model}} { give_up "MODEL_SIDE must be flat or model, not $side" }
 
 set netlist $views/sapodilla_aqm.v
 set spef    $views/sapodilla_aqm.spef
 set func    $views/sapodilla_aqm_func.sdc
 set work    $views/work
-foreach input [list $netlist $spef $func $model {*}$::env(CELL_LIBS)] {
+foreach input [list $netlist $spef $func $model $early {*}$::env(CELL_LIBS)] {
     if {![file isfile $input]} { give_up "no file at $input" }
 }
 
@@ -72,7 +73,9 @@ if {$side eq "flat"} {
     if {![link_design sapodilla_aqm]} { give_up "sapodilla_aqm does not link" }
     if {[catch {read_spef $spef} message]} { give_up "read_spef $spef: $message" }
 } else {
-    if {[catch {read_liberty $model} message]} { give_up "read_liberty $model: $message" }
+    # late and early models, as the chip reads them
+    if {[catch {read_liberty -max $model} message]} { give_up "read_liberty -max $model: $message" }
+    if {[catch {read_liberty -min $early} message]} { give_up "read_liberty -min $early: $message" }
     set wrapper $work/sapodilla_aqm_wrapper_$corner.v
     set output [open $wrapper w]
     puts $output "module sapodilla_aqm_wrapper ([join [lmap port $header {lindex $port 2}] {, }]);"
