@@ -23,7 +23,9 @@ sapodilla_aqm_func.sdc           OpenSTA    Plain SDC of the functional mode
 sapodilla_aqm_shift.sdc          ..         Plain SDC of the shift mode
 sapodilla_aqm_capture.sdc        ..         Plain SDC of the capture mode
 sapodilla_aqm_SS_aged.lib        OpenSTA    Timing model at SS_aged (setup)
+sapodilla_aqm_SS_aged_early.lib  ..         Early clock-to-output at SS_aged
 sapodilla_aqm_FF.lib             OpenSTA    Timing model at FF (hold)
+sapodilla_aqm_FF_early.lib       ..         Early clock-to-output at FF
 ===============================  =========  ==========================================
 
 The figures in these notes are from the final database of run 13 unless a
@@ -246,11 +248,14 @@ The comparison leads to three rules for the chip.
    derated figure or add the difference to the model, which is up to 34.0 ps
    on setup and 23.3 ps on hold at SS_aged, and up to 21.7 ps and 15.9 ps at
    FF.
-2. The model has one clock-to-output arc per pin, taken from the latest path,
-   so a hold check in the neighbour sees a late arrival. The earliest arrival
-   is up to 18.4 ps lower at SS_aged and 8.2 ps at FF, and 38.5 ps and 23.9 ps
-   lower with derate. These misses remain until the model carries an
-   early arc.
+2. write_timing_model gives one clock-to-output arc per pin, taken from the
+   latest path, so a hold check in the neighbour would see a late arrival.
+   Each corner therefore has a second model, sapodilla_aqm_<corner>_early.lib,
+   whose clock-to-output tables are moved by the block's early minus late
+   arrival of each port, clock and edge at 5 fF. The chip reads it with
+   ``read_liberty -min`` and the main model with ``read_liberty -max``, as
+   check-timing-model does. The tables above (run 13) predate the early model
+   and show the late arc against the early arrival.
 3. The scan chain 7 ports have long wires to their flops, which the model
    lumps into one pin capacitance. It is 5.1 ps pessimistic on setup and
    6.5 ps optimistic on hold at SS_aged, and 5.4 ps optimistic on the
