@@ -47,3 +47,9 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 20,e7088c8 (PEB 14),clock tree,,+19.1,0.0,+1.4 (FF derate),,,,20_full_signoff.rst
 20,e7088c8 (PEB 14),global route,,+1.3,0.0,,0,,,20_full_signoff.rst
 20,e7088c8 (PEB 14),ECO and sign-off (extracted),65775,-28.8,-0.08,+6.1 (FF),,113 (M8),31437,20_full_signoff.rst
+21,e0f87c1 on run 20's placement (PEB 14),clock tree,,+17.8,0.0,+1.4 (FF derate),,,,21_clock_leaves_straps_models.rst
+21,e0f87c1 on run 20's placement (PEB 14),global route,,+20.0,0.0,,0,,,21_clock_leaves_straps_models.rst
+22,158ef01 (PEB 14),placement repair,,+1.7,0.0,,,,,22_full_signoff.rst
+22,158ef01 (PEB 14),clock tree,,+20.5,0.0,+2.8 (FF derate),,,,22_full_signoff.rst
+22,158ef01 (PEB 14),global route,,+20.0,0.0,,0,,,22_full_signoff.rst
+22,158ef01 (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,22_full_signoff.rst

@@ -31,8 +31,14 @@ Of the own checks, reset-xcheck, slvt-share, hold-ff and scan-sim pass, and cloc
 views-check fail.
 
 Figures below come from run 20 (runs/20_full_signoff.rst, runs/signoff.csv written by that run, own checks in
-runs/20_own_checks.txt). Later commits change only documents, tests/formal, tests/cases, the event FIFO unit
-testbench and signoff/pending.
+runs/20_own_checks.txt). Commit 158ef01 changes the flow after run 20: leaf clock buffers that the tree
+builder left across u_way3 from their registers are moved to them, the rec_e3 registers take their clock one
+buffer late, the SRAM columns are shifted so that no row end falls under an M9 strap (the cause of run 20's
+M8 markers), the ECO's slew repair aims 20% under the limits, and each timing model has an early companion
+for the clock-to-output (runs/21_clock_leaves_straps_models.rst). Run 22, `make signoff` at 158ef01, had
+reached the ECO's detailed route at this commit. Its stage figures are in runs/22_full_signoff.rst (setup
++25.7 ps on the routed database before the ECO, against +13.1 ps in run 20). Its sign-off verdict is not
+yet known, so no figure of the table comes from it.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -69,18 +75,26 @@ testbench and signoff/pending.
 
 ## Open
 
-- Setup at SS_aged misses by 28.8 ps on 3 endpoints in E3 of the Newton step. Global route read +1.3 ps; the
-  loss comes with the ECO's slew buffers on the 120 um D nets between u_estimate and the rec_e3 copies
-  (runs/15_newton_step.rst, runs/20_full_signoff.rst). Attempts: runs 13, 15 and 20.
-- clk skew is 82.2 ps at SS_aged against 58.8 ps, and 59 clock pins exceed the clock transition limit. Both come
-  from the second gated-branch balance pass of the clock tree stage (run 17), whose BUFx4 drives 128 register
-  clock pins of u_miss.g_mshr[3] and [4]. Attempts: runs 13, 14 and 17/20.
-- 113 M8 DRC markers (M8.L.1, M8.W.1) near (165.95, 75 to 80) um are new in run 20 and not traced.
-- 301 clock nets above the leaves carry short runs below M6. Attempts: run 13 (layer range), run 18 (trunk
-  routed and fixed ahead of the signals, stopped at its first detailed-route iteration for memory).
+- Run 22 (`make signoff` at 158ef01) had not finished at this commit, so the fixes below are not yet measured
+  on a signed-off database. The rows of signoff/pending are run 20's.
+- Setup at SS_aged missed by 28.8 ps on 3 endpoints in E3 of the Newton step in run 20. The capture clock
+  of rec_e3 arrived 62 ps before the launch clock, and the ECO's slew buffer on the D net drove 112 ps.
+  158ef01 clocks rec_e3 one buffer late and gives the ECO's slew repair a 20% margin. Run 22 reads +20.0 ps
+  after global route and +25.7 ps on the routed database before the ECO. Attempts: runs 13, 15, 20 and 22.
+- clk skew was 82.2 ps at SS_aged against 58.8 ps, and 59 clock pins exceeded the clock transition limit in
+  run 20. Both came from 41 leaf buffers of the MSHR line trees that stood east of u_way3 with their registers
+  west of it, and not from the balance buffers, which drive one buffer each. 158ef01 moves such leaf buffers
+  to their registers. Attempts: runs 13, 14, 17/20 and 22.
+- The 113 M8 DRC markers of run 20 came from via stacks under an M9 strap that crossed a row end. 158ef01
+  shifts the SRAM columns, and the floorplan check's strap_rows verdict passes on its floorplan (make flow-check). Four
+  straps still cross an SRAM edge, where the stacks to the SRAM pins have an offset second column.
+- Clock nets above the leaves carry short runs below M6 (301 in run 20, 25 of 398 at run 22's global route).
+  Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals, stopped at its first
+  detailed-route iteration for memory).
 - The ECO still routes every signal wire again. Run 19's incremental route ended with 32 M2 markers and
   43.8 GB, so the incremental ECO did not land.
-- The timing models carry only the late clock-to-output, and views-check fails on the early one.
+- On run 20's views the early models bring every early clock-to-output within tolerance, but the FF model's
+  late clock-to-output at scan_out[6] stays 7.11 ps out against 7.00 ps, so views-check still fails there.
 - tests/formal/run_mutant104.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL.
 - The second hold repair of the clock tree stage applies the fast-corner derate at SS_aged too, which is
   pessimistic. HOLD_SLACK_MARGIN after global route has no derate pass.
@@ -100,7 +114,9 @@ listed in the following table.
 | layout, merged with the SRAM layouts | sapodilla_aqm.gds | KLayout (`make check-gds`: top cell, size against the LEF, layers) |
 | abstract | sapodilla_aqm.lef | OpenROAD (`make check-abstract`: size, pins by side and layer, M8/M9 supply pins, free reserved M7 tracks) |
 | timing model at SS_aged (aged corner) | sapodilla_aqm_SS_aged.lib | OpenSTA (`make check-timing-model` against the block's extracted timing) |
+| early clock-to-output at SS_aged | sapodilla_aqm_SS_aged_early.lib | OpenSTA, read with `read_liberty -min` next to the model, as above |
 | timing model at FF (hold) | sapodilla_aqm_FF.lib | OpenSTA, as above |
+| early clock-to-output at FF | sapodilla_aqm_FF_early.lib | OpenSTA, as above |
 | gate netlist, power netlist | sapodilla_aqm.v, sapodilla_aqm.pg.v | OpenSTA (the power netlist is not read back) |
 | parasitics | sapodilla_aqm.spef | OpenSTA |
 | constraints of each mode as signed off | sapodilla_aqm_func.sdc, _shift.sdc, _capture.sdc | OpenSTA |
@@ -111,8 +127,9 @@ the script and gives how the chip reruns it.
 
 Known limits of the release:
 
-- The timing models carry only the late clock-to-output of each output, so a neighbour's hold check against
-  the block's outputs is optimistic by up to the early-out difference of doc/integration.rst, section 6.2.
+- write_timing_model gives only the late clock-to-output. The early companion models move those tables by
+  the block's early minus late arrival at 5 fF, which is exact at that load only, and a chip that reads the
+  main model alone gets an optimistic hold check at the block's outputs (doc/integration.rst, section 6.2).
   The models carry no derate.
 - Figures that involve the SRAMs rest on their typical-only Liberty view with a 10% derate and are estimates.
 - A workload that sends each queue in bursts parks more events and runs slower than one verdict every two
