@@ -42,12 +42,43 @@ trial gave (worst setup slack into or out of rec_e3)::
 The floorplan shifted the SRAM columns by +0.073, -0.375, +0.228, +0.179,
 0 and -0.285 um, as in run 21.
 
-2 Status at the stop
+2 ECO and sign-off
+------------------
+
+The ECO ended, after its full reroute, at::
+
+    eco: before  setup WNS    25.7 ps (0), hold WNS    -4.2 ps (4), 71 slew, 0 capacitance
+    eco: after   setup WNS    -0.4 ps (3), hold WNS    10.4 ps (0), 18 slew, 0 capacitance
+
+``signoff run signoff/sapodilla_aqm.toml --release -D
+results=build/flow/orfs/results/asap7/sapodilla_aqm/eco --out
+build/signoff-release`` was started on the ECO's database as soon as the ECO
+ended, next to the sign-off run of make signoff. The checks that it had
+reported by 20:31 UTC are listed in the following table.
+
+=============  ========  =====================================================
+Check          Result    Detail
+=============  ========  =====================================================
+slack          FAIL      setup func SS_aged -0.4 ps on 3 of 19,930 endpoints, u_miss.u_event_buffer.issued[11] into u_miss.mshr_inflight[5][2]; 71 of 72 items pass
+electrical     FAIL      slew 18 pins at SS_aged, 2 at TT, 2 at FF in every mode, worst the output cm_req_queue[2] (203 ps at SS_aged); no clock pin among them
+clocks         FAIL      only the stale pending row slew/* (nothing fails under it)
+drc            FAIL      only the stale pending rows M8.L.1 and M8.W.1 (nothing fails under them, 63 of 315 windows)
+ir             PASS
+lvs, gatesim   PASS
+bench, equiv   PASS
+=============  ========  =====================================================
+
+The setup misses of run 20 in rec_e3 are gone, and the worst path is now in
+the MSHR bookkeeping of u_miss. The clock transition misses are gone, and the
+slew misses left are on output ports driven across the SRAM row, which the
+ECO's port repeaters did not bring under 100 ps. The M8 rows and the clock
+slew row were removed from signoff/pending.
+
+3 Status at the stop
 --------------------
 
-At 19:48 UTC the ECO's detailed route was in its fourth iteration (2,662
-violations), later than run 20's, since the routed database before the ECO
-took 70 minutes against 53. The ECO, the sign-off run, the own checks, the
-views and their read-back, and the release run had not finished when this
-record was written, so none of their figures is given here. README,
-runs/runs.csv and signoff/pending still give run 20's figures.
+At 20:31 UTC the release run's routing check and verdict, the sign-off run
+of make signoff with its record to runs/signoff.csv, the own checks (clock
+skew, routing layers, hold-ff and the rest) and the read-back of the views
+had not finished, so none of their figures is given here. The README table
+and the own checks' pending rows still give run 20's figures.

@@ -36,9 +36,11 @@ builder left across u_way3 from their registers are moved to them, the rec_e3 re
 buffer late, the SRAM columns are shifted so that no row end falls under an M9 strap (the cause of run 20's
 M8 markers), the ECO's slew repair aims 20% under the limits, and each timing model has an early companion
 for the clock-to-output (runs/21_clock_leaves_straps_models.rst). Run 22, `make signoff` at 158ef01, had
-reached the ECO's detailed route at this commit. Its stage figures are in runs/22_full_signoff.rst (setup
-+25.7 ps on the routed database before the ECO, against +13.1 ps in run 20). Its sign-off verdict is not
-yet known, so no figure of the table comes from it.
+finished its ECO at this commit, and `signoff run --release` on its ECO database had reported every check
+but routing (runs/22_full_signoff.rst): setup at SS_aged -0.4 ps on 3 endpoints in u_miss (from -28.8 ps),
+no clock transition miss (from 59 pins), 18 slew pins on output ports, no DRC marker under the M8 rows, IR,
+LVS, bench and gate simulation pass. Its own checks, views read-back and record to runs/signoff.csv had not
+finished, so the table below still gives run 20's figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -75,17 +77,22 @@ yet known, so no figure of the table comes from it.
 
 ## Open
 
-- Run 22 (`make signoff` at 158ef01) had not finished at this commit, so the fixes below are not yet measured
-  on a signed-off database. The rows of signoff/pending are run 20's.
-- Setup at SS_aged missed by 28.8 ps on 3 endpoints in E3 of the Newton step in run 20. The capture clock
+- Run 22 (`make signoff` at 158ef01) had not finished at this commit. The signoff command's rows of
+  signoff/pending come from its release run on the ECO database, the own checks' rows from run 20.
+- Setup at SS_aged misses by 0.4 ps on 3 endpoints in run 22, u_miss.u_event_buffer.issued[11] into
+  u_miss.mshr_inflight[5][2]. Slew misses on 18 pins at SS_aged, worst the output cm_req_queue[2] (203 ps),
+  driven across the SRAM row.
+- Setup at SS_aged missed by 28.8 ps on 3 endpoints in E3 of the Newton step in run 20, and passes there
+  in run 22. The capture clock
   of rec_e3 arrived 62 ps before the launch clock, and the ECO's slew buffer on the D net drove 112 ps.
   158ef01 clocks rec_e3 one buffer late and gives the ECO's slew repair a 20% margin. Run 22 reads +20.0 ps
-  after global route and +25.7 ps on the routed database before the ECO. Attempts: runs 13, 15, 20 and 22.
+  after global route and +25.7 ps on the routed database before the ECO.
 - clk skew was 82.2 ps at SS_aged against 58.8 ps, and 59 clock pins exceeded the clock transition limit in
   run 20. Both came from 41 leaf buffers of the MSHR line trees that stood east of u_way3 with their registers
   west of it, and not from the balance buffers, which drive one buffer each. 158ef01 moves such leaf buffers
-  to their registers. Attempts: runs 13, 14, 17/20 and 22.
-- The 113 M8 DRC markers of run 20 came from via stacks under an M9 strap that crossed a row end. 158ef01
+  to their registers, and run 22's release run finds no clock transition miss. Its skew is not yet measured.
+- The 113 M8 DRC markers of run 20 came from via stacks under an M9 strap that crossed a row end, and run 22's
+  release run finds none in its 63 windows. 158ef01
   shifts the SRAM columns, and the floorplan check's strap_rows verdict passes on its floorplan (make flow-check). Four
   straps still cross an SRAM edge, where the stacks to the SRAM pins have an offset second column.
 - Clock nets above the leaves carry short runs below M6 (301 in run 20, 25 of 398 at run 22's global route).
