@@ -54,7 +54,8 @@ The ECO ended, after its full reroute, at::
 results=build/flow/orfs/results/asap7/sapodilla_aqm/eco --out
 build/signoff-release`` was started on the ECO's database as soon as the ECO
 ended, next to the sign-off run of make signoff. The checks that it had
-reported by 20:31 UTC are listed in the following table.
+ended at 20:35 UTC with SIGNOFF FAIL: 24 checks pass, and drc, slack, clocks,
+electrical and record fail. Its checks are listed in the following table.
 
 =============  ========  =====================================================
 Check          Result    Detail
@@ -63,10 +64,15 @@ slack          FAIL      setup func SS_aged -0.4 ps on 3 of 19,930 endpoints, u_
 electrical     FAIL      slew 18 pins at SS_aged, 2 at TT, 2 at FF in every mode, worst the output cm_req_queue[2] (203 ps at SS_aged); no clock pin among them
 clocks         FAIL      only the stale pending row slew/* (nothing fails under it)
 drc            FAIL      only the stale pending rows M8.L.1 and M8.W.1 (nothing fails under them, 63 of 315 windows)
+routing        PASS      6 of 6 items
+record         FAIL      setup slack -0.4 ps against run 20's recorded -28.8 ps (runs/signoff.csv is still run 20's)
 ir             PASS
 lvs, gatesim   PASS
 bench, equiv   PASS
 =============  ========  =====================================================
+
+The release run also gives hold +1.0 ps (worst of every mode and corner),
+51,524 cells at synthesis, a die of 31,437 um2 and 52.04 mW.
 
 The setup misses of run 20 in rec_e3 are gone, and the worst path is now in
 the MSHR bookkeeping of u_miss. The clock transition misses are gone, and the
@@ -77,8 +83,7 @@ slew row were removed from signoff/pending.
 3 Status at the stop
 --------------------
 
-At 20:31 UTC the release run's routing check and verdict, the sign-off run
-of make signoff with its record to runs/signoff.csv, the own checks (clock
+At the stop the sign-off run of make signoff with its record to runs/signoff.csv, the own checks (clock
 skew, routing layers, hold-ff and the rest) and the read-back of the views
 had not finished, so none of their figures is given here. The README table
 and the own checks' pending rows still give run 20's figures.

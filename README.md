@@ -36,8 +36,9 @@ builder left across u_way3 from their registers are moved to them, the rec_e3 re
 buffer late, the SRAM columns are shifted so that no row end falls under an M9 strap (the cause of run 20's
 M8 markers), the ECO's slew repair aims 20% under the limits, and each timing model has an early companion
 for the clock-to-output (runs/21_clock_leaves_straps_models.rst). Run 22, `make signoff` at 158ef01, had
-finished its ECO at this commit, and `signoff run --release` on its ECO database had reported every check
-but routing (runs/22_full_signoff.rst): setup at SS_aged -0.4 ps on 3 endpoints in u_miss (from -28.8 ps),
+finished its ECO at this commit, and `signoff run --release` on its ECO database gives SIGNOFF FAIL with 24
+checks passing (runs/22_full_signoff.rst). drc and clocks fail only on pending rows under which nothing failed,
+now removed, and routing passes. Setup at SS_aged -0.4 ps on 3 endpoints in u_miss (from -28.8 ps),
 no clock transition miss (from 59 pins), 18 slew pins on output ports, no DRC marker under the M8 rows, IR,
 LVS, bench and gate simulation pass. Its own checks, views read-back and record to runs/signoff.csv had not
 finished, so the table below still gives run 20's figures.
