@@ -111,7 +111,7 @@ finished, so the table below still gives run 20's figures.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. `signoff run signoff/sapodilla_aqm.toml --release` on the build of run 20 gives SIGNOFF FAIL (24 checks pass; routing, drc, slack, clocks and electrical fail, since the release bars allow nothing open). The hand-off goes ahead from the ECO's final database of
+Release 1.0 is not signed off. `signoff run signoff/sapodilla_aqm.toml --release` on the build of run 20 gives SIGNOFF FAIL (24 checks pass; routing, drc, slack, clocks and electrical fail, since the release bars allow nothing open). On run 22's ECO database (`-D results=` the ECO's folder) it gives SIGNOFF FAIL with 24 checks passing, and drc, slack, clocks, electrical and record failing (runs/22_full_signoff.rst). Run 22's views were not read back by the stop. The hand-off goes ahead from the ECO's final database of
 run 20, whose misses are listed under Open and in signoff/pending.
 
 The views are built by `make views` from the final database and read back by `make views-check`. They are
