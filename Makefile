@@ -185,19 +185,29 @@ do-final:
 # Repair of the last violations on the routed database, written as the
 # routed database of the ORFS variant eco, which then runs its own final
 # stages and GDS.
+# eco_vt.tcl then swaps cell flavours on the routed and extracted result where
+# setup is under 5 ps (ECO_VT_MARGIN), keeping 17 ps of hold (the ECO's hold
+# margin) at each swapped cell's output. The ECO's own extraction read the
+# same setup slack as sign-off on run 23 (-0.4 ps), so the margin covers only
+# rounding.
 RESULTS_ECO := $(BUILD)/orfs/results/asap7/sapodilla_aqm/eco
 RCX_RULES   := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The SRAM halo of the floorplan, which the ECO's port repeaters keep off
+MACRO_HALO_X := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config.mk)
 
 eco: final
 	@$(STAGE) eco --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/final flow/eco.tcl flow/set_rc.tcl constraints/func.sdc \
+	  --inputs $(STAMPS)/final flow/eco.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
 	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
 
 do-eco:
 	env ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) \
-	  SCAN_PORTS_FREE=1 HOLD_SLACK_MARGIN=17 RCX_RULES=$(RCX_RULES) \
+	  SCAN_PORTS_FREE=1 HOLD_SLACK_MARGIN=17 RCX_RULES=$(RCX_RULES) MACRO_ROWS_HALO_X=$(MACRO_HALO_X) \
 	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) flow/eco.tcl
+	env ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) SCAN_PORTS_FREE=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=17 \
+	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD_RUN) flow/eco_vt.tcl
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-gds
 

@@ -29,8 +29,8 @@ sapodilla_aqm_FF_early.lib       ..         Early clock-to-output at FF
 ===============================  =========  ==========================================
 
 The figures in these notes are from the final database of run 13 unless a
-table names run 20, the last full run (commit e7088c8), whose views were
-built and read back by the same targets. The power netlist is written but
+table or paragraph names run 20 (commit e7088c8) or run 23, the last full run
+(commit bdaa8dc), whose views were built and read back by the same targets. The power netlist is written but
 not read back.
 
 2 Outline and pins
@@ -142,7 +142,11 @@ hclk   FF       40.2 ps   46.0 ps   sapodilla_aqm_FF.lib, run 13
 =====  =======  ========  ========  ====================================
 
 The clock tree check of run 13 gives an insertion delay of 352.6 ps for clk
-at SS_aged and a skew of 65.2 ps (45.1 ps at FF). A chip session that
+at SS_aged and a skew of 65.2 ps (45.1 ps at FF). In run 23 the clk sinks
+arrive from 288.8 to 376.5 ps at SS_aged (skew 87.7 ps, mean 320.7 ps) and
+from 159.6 to 214.3 ps at FF (54.7 ps, mean 175.2 ps), and the hclk sinks
+from 93.0 to 96.3 ps and from 48.0 to 51.3 ps (clock tree check on the ECO's
+final database, extracted parasitics, no derate). A chip session that
 propagates its clocks takes the clock tree path from the model. A chip SDC
 with ideal clocks should set the latency at the block's clock pins to about
 the middle of the range, 282 ps for clk and 76 ps for hclk at SS_aged and
@@ -349,6 +353,13 @@ SS_aged, every one an early clock-to-output (up to 18.84 ps on
 cm_req_data[94]), and on 4 of 22 at FF (three early clock-to-outputs up to
 8.64 ps, and the late clock-to-output of scan_out[6], 7.11 ps under the
 block against a 7.00 ps tolerance).
+
+On run 23, with the early models, check-abstract and check-gds pass, the
+SS_aged model is within tolerance on 22 of 22 figures, and the FF model misses
+on 4 of 22, every one a scan output: scan_core output_early 7.66 ps and
+output_late 8.13 ps (against 5.00 and 7.38 ps), scan_fabric output_early
+5.15 ps and output_late 5.18 ps (against 5.00 ps), the model faster than the
+block in each. The tables of both corners are in runs/23_timing_models.txt.
 
 11 Library scripts
 ==================

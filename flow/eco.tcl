@@ -80,40 +80,139 @@ global_route -start_incremental
 # repair aims 20% under the limits.
 repair_design -slew_margin 20 -cap_margin 20
 
-# Outputs that the slew repair leaves over the SDC's limit are driven over
-# long wires past the SRAM row (cm_req_queue from the channel at x 80 um to
-# the east edge). Their driver becomes the strongest buffer and a second one
-# stands midway, where detailed placement finds it a site.
-set port_buffer BUFx16f_ASAP7_75t_R
-set port_slew_limit 100.0
+# Outputs that the slew repair leaves over 80 ps are driven over
+# long wires across the SRAM row: cm_req_queue from channel A to the east
+# edge beside u_way3, and scan_out from the top of a chain's strip to the
+# south edge east of the row (runs/24_incremental_eco_port_repeaters.rst). A
+# repeater that the slew repair puts over an SRAM is legalized beside it, and
+# the wire over the macros stays unbuffered. Such a net gets a chain of
+# repeaters along a path that keeps to the rows: an L from driver to pin if
+# it crosses no SRAM, otherwise up to a corridor above the SRAM row, along
+# it, and down the east region to the pin. A repeater stands every
+# port_repeater_step um along the path, none on an SRAM or its halo.
+set port_buffer BUFx12f_ASAP7_75t_R
+# The same 20% margin under the SDC's 100 ps as the slew repair
+set port_slew_limit 80.0
+set port_repeater_step 30.0
+set port_repeater_hop  55.0
 set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+set row_top 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo $::env(MACRO_ROWS_HALO_X)
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    set row_top [expr {max($row_top, [$box yMax] / double($dbu) + $halo)}]
+}
+set core [$block getCoreArea]
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_low   [expr {[$core yMin] / double($dbu)}]
+set core_high  [expr {[$core yMax] / double($dbu)}]
+set corridor_y [expr {$row_top + 3.0}]
+
+# A gap under 5 um between two halos has no rows (tapcell.tcl), so a point
+# within 2.5 um of a halo in x counts as on the SRAM.
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 2.5 && $x < $x1 + 2.5 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+# points every um along a polyline
+proc path_points {corners} {
+    set points {}
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set steps [expr {max(1, int(ceil($length)))}]
+        for {set i 0} {$i < $steps} {incr i} {
+            lappend points [list [expr {$x0 + ($x1 - $x0) * $i / double($steps)}] \
+                                 [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]]
+        }
+    }
+    lappend points [lindex $corners end]
+    return $points
+}
+# Repeater sites every port_repeater_step um along a path and just before
+# each SRAM that it crosses, none on an SRAM or its halo, and the longest stretch of the path between two repeaters (the
+# driver and the pin count as ends).
+proc repeater_sites {corners} {
+    set points [path_points $corners]
+    set sites {}
+    set last 0
+    set hop 0
+    set count [llength $points]
+    for {set i 0} {$i < $count} {incr i} {
+        if {[on_macro {*}[lindex $points $i]] || $count - $i < $::port_repeater_step / 2} continue
+        # one at the step, and one where the path is about to cross an SRAM
+        set entering [expr {$i + 1 < $count && [on_macro {*}[lindex $points [expr {$i + 1}]]]}]
+        if {$i - $last < ($entering ? 5 : $::port_repeater_step)} continue
+        lappend sites [lindex $points $i]
+        set hop [expr {max($hop, $i - $last)}]
+        set last $i
+    }
+    return [list $sites [expr {max($hop, [llength $points] - 1 - $last)}]]
+}
+# The path is the first L (along x first, then along y first) whose
+# stretches between repeaters are at most port_repeater_hop um; a stretch
+# over an SRAM column and its halos is about 26 um, and over u_way1 and
+# u_way2 side by side 47 um. Otherwise it is the
+# corridor above the SRAM row. The pin's end of the path lies inside the
+# core, where the rows are.
+proc repeater_path {xd yd xp yp} {
+    set xc [expr {min(max($xp, $::core_left + 1.0), $::core_right - 1.0)}]
+    set yc [expr {min(max($yp, $::core_low + 1.0), $::core_high - 1.0)}]
+    foreach corners [list [list [list $xd $yd] [list $xc $yd] [list $xc $yc] [list $xp $yp]] \
+                          [list [list $xd $yd] [list $xd $yc] [list $xc $yc] [list $xp $yp]]] {
+        if {[lindex [repeater_sites $corners] 1] <= $::port_repeater_hop} { return $corners }
+    }
+    set xe [expr {min($xc, $::core_right - 2.0)}]
+    return [list [list $xd $yd] [list $xd $::corridor_y] [list $xe $::corridor_y] [list $xe $yc] [list $xp $yp]]
+}
+
 set port_repeaters 0
 foreach port [all_outputs] {
     set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-    if {$slew <= $port_slew_limit} continue
     set bterm [$block findBTerm [get_full_name $port]]
     set net [$bterm getNet]
+    # A driver more than two steps from its pin gets the chain too, whatever
+    # its slew on the routed database: the ECO routes every net again, and
+    # run 23's route took cm_req_queue[2] from under 80 ps to 202.6 ps.
+    set far 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] xd yd
+        set box [$bterm getBBox]
+        set far [expr {(abs($xd - ([$box xMin] + [$box xMax]) / 2.0) + abs($yd - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu > 2 * $port_repeater_step}]
+    }
+    if {$slew <= $port_slew_limit && !$far} continue
     set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lappend drivers $iterm }
     }
-    set driver_master ""
-    if {[llength $drivers] == 1} { set driver_master [[[[lindex $drivers 0] getInst] getMaster] getName] }
-    if {[llength [$net getITerms]] != 1 || ![string match BUF* $driver_master]} {
-        puts "eco: [get_full_name $port] slew [format %.1f $slew] ps left as it is (driver $driver_master)"
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} {
+        puts "eco: [get_full_name $port] slew [format %.1f $slew] ps left as it is ([llength [$net getITerms]] cell pins on its net)"
         continue
     }
-    set inst [[lindex $drivers 0] getInst]
-    replace_cell [$inst getName] $port_buffer
-    lassign [$inst getLocation] x0 y0
+    lassign [[[lindex $drivers 0] getInst] getLocation] xd yd
     set box [$bterm getBBox]
-    set x [expr {($x0 + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $dbu}]
-    set y [expr {($y0 + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-        -buffer_name port_repeater_$port_repeaters
-    puts [format "eco: %s slew %.1f ps, driver %s to %s, repeater at (%.1f, %.1f) um" \
-        [get_full_name $port] $slew [$inst getName] $port_buffer $x $y]
-    incr port_repeaters
+    set xp [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set yp [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set corners [repeater_path [expr {$xd / double($dbu)}] [expr {$yd / double($dbu)}] $xp $yp]
+    set sites [lindex [repeater_sites $corners] 0]
+    foreach site $sites {
+        set net [$bterm getNet]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $site \
+            -buffer_name port_repeater_$port_repeaters
+        incr port_repeaters
+    }
+    puts [format "eco: %s slew %.1f ps, %d repeaters along %s" [get_full_name $port] $slew [llength $sites] \
+        [join [lmap c $corners {format "(%.1f, %.1f)" {*}$c}] " "]]
 }
 
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -157,28 +256,78 @@ foreach name [lsort -unique $names] {
     dict set changed $name $net
 }
 puts "eco: [dict size $changed] nets changed"
-# The global router routes the changed nets and writes their guides.
-# Congestion left here is the detailed router's to clear, and the sign-off
+# wires
+# ECO_ROUTE=full (the default) destroys every signal wire and routes each net
+# again along its guide. ECO_ROUTE=incremental destroys only the wires of the
+# changed nets, so that the result is a repair of the routed database and a
+# later metal-only ECO has a route to start from. The detailed router skips a
+# net with a wire in its incremental passes and rips up a kept net only next
+# to a marker. On run 23's routed database, with the 2,386 hold buffers of
+# this ECO, the incremental route reported 729,052 violations at 30% of its
+# first iteration at 29.7 GB and was stopped
+# (runs/24_incremental_eco_port_repeaters.rst), so it is not the default.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+    error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
+}
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    odb::dbWire_destroy $wire
+    return 1
+}
+set destroyed 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {$eco_route eq "full" || [dict exists $changed [$net getName]]} {
+        incr destroyed [destroy_wire $net]
+    } elseif {[$net getWire] ne "NULL"} {
+        incr kept
+    }
+}
+puts "eco: $eco_route route, $destroyed signal wires destroyed, $kept kept"
+
+# With the wires of the changed nets gone, the global router routes those
+# nets again and writes their guides. Congestion left here is the detailed router's to clear, and the sign-off
 # routing check judges the result.
 global_route -end_incremental -allow_congestion
 
-# wires
-# The detailed router, run on the changed nets alone, stopped with broken
-# nets and a crash (checkConnectivity on nets it had not been given), so every
-# signal wire goes and each net is routed again along its guide.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: $destroyed signal wires to route again"
-
 # routing
-detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# On a routed block the router can stop in pin access (DRT-1231) on a pin of
+# a net that the repair did not touch, where a kept wire now blocks the only
+# access point. That net loses its wire too, and the route is run again, at
+# most ECO_ROUTE_ATTEMPTS times.
+proc pin_net {block text} {
+    # DRT-1231 names the pin as instance/terminal
+    if {![regexp {([^ ()]+)/([^ /()]+) \(} $text -> inst_name term_name]} { return "" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { return "" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL"} { return "" }
+    return [$iterm getNet]
+}
+file mkdir $::env(FLOW_REPORTS)
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+for {set attempt 1} {1} {incr attempt} {
+    set start [clock seconds]
+    if {![catch {
+        detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]} {
+        puts "eco: detailed route attempt $attempt ended in [expr {[clock seconds] - $start}] s"
+        break
+    }
+    set net "NULL"
+    if {[string match *DRT-1231* $message] || [string match "*No access point*" $message]} {
+        set net [pin_net $block $message]
+    }
+    if {$net eq "" || $net eq "NULL" || $attempt >= $attempts} {
+        error "eco: detailed route attempt $attempt stopped: $message"
+    }
+    puts "eco: detailed route attempt $attempt stopped on [$net getName] after [expr {[clock seconds] - $start}] s, its wire destroyed"
+    destroy_wire $net
+    dict set changed [$net getName] $net
+}
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

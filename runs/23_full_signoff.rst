@@ -116,8 +116,18 @@ between branches.
 4 Release run
 -------------
 
-See section 4 of the README and the table below, filled in from
 ``signoff run signoff/sapodilla_aqm.toml --release -D
 results=build/flow/orfs/results/asap7/sapodilla_aqm/eco --out
-build/signoff-release``.
+build/signoff-release`` on the ECO's database, started at 01:00 UTC after the
+make call, gives SIGNOFF FAIL: 27 checks pass, and slack and electrical fail
+with the same figures as in section 2, since the release bars allow nothing
+open. record passes (21 of 21 items against runs/signoff.csv of this run).
+The run was paused for about 8 min (01:02 to 01:10 UTC, SIGSTOP and SIGCONT
+of its processes) while the trial of run 24 was near the machine's memory,
+and no check reported a time-out.
 
+5 Not run
+---------
+
+- The incremental ECO and the ECO changes after bdaa8dc are not part of this
+  run; they were tried on copies of its routed database (run 24).

@@ -53,3 +53,9 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 22,158ef01 (PEB 14),clock tree,,+20.5,0.0,+2.8 (FF derate),,,,22_full_signoff.rst
 22,158ef01 (PEB 14),global route,,+20.0,0.0,,0,,,22_full_signoff.rst
 22,158ef01 (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,22_full_signoff.rst
+23,bdaa8dc (PEB 14),synthesis with scan,51524,,,,,,,23_full_signoff.rst
+23,bdaa8dc (PEB 14),placement setup repair,,-1.5,-0.00,,,,,23_full_signoff.rst
+23,bdaa8dc (PEB 14),clock tree,,+20.5,0.0,+4.5 (FF derate),,,,23_full_signoff.rst
+23,bdaa8dc (PEB 14),global route,,+20.0,0.0,,0,,,23_full_signoff.rst
+23,bdaa8dc (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,23_full_signoff.rst
+23,bdaa8dc (PEB 14),ECO and sign-off (extracted),65891,-0.4,-0.00,+1.0 (FF),,0,31437,23_full_signoff.rst
