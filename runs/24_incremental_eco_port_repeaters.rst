@@ -124,3 +124,14 @@ not written. eco.tcl now makes that folder itself. The third trial, with the
 distance rule and without the setup margin, put 60 repeaters on 18 outputs
 (cm_req_queue[0] to [11], scan_out[0], [2], [4] to [7]) and changed 11,604
 nets.
+At the stop the third trial was still in its detailed route (second
+iteration at 02:17 UTC, 3,662 violations after the first), so its slack and
+slew after routing are not known, and neither flavour swaps nor signoff run
+were run on it.
+
+6 Not run
+---------
+
+- make signoff with these ECO changes, and signoff run on any trial's result.
+- The DRT-1231 retry of the detailed route.
+- The incremental route to its end.
