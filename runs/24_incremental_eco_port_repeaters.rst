@@ -124,10 +124,19 @@ not written. eco.tcl now makes that folder itself. The third trial, with the
 distance rule and without the setup margin, put 60 repeaters on 18 outputs
 (cm_req_queue[0] to [11], scan_out[0], [2], [4] to [7]) and changed 11,604
 nets.
-At the stop the third trial was still in its detailed route (second
-iteration at 02:17 UTC, 3,662 violations after the first), so its slack and
-slew after routing are not known, and neither flavour swaps nor signoff run
-were run on it.
+Its detailed route ended with 0 violations in 3,569 s, and make eco went on
+to the flavour swaps::
+
+    eco: after   setup WNS     0.2 ps (0), hold WNS     8.3 ps (0), 12 slew, 0 capacitance
+    eco_vt: before  setup WNS     0.2 ps (0), hold WNS     8.3 ps (0), 12 slew, 0 capacitance
+    eco_vt: rebuffer42036 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, setup WNS 0.2 -> 6.3 ps, hold at its output 118.6 -> 116.9 ps
+    eco_vt: after   setup WNS     6.3 ps (0), hold WNS     8.3 ps (0), 12 slew, 0 capacitance
+
+Against run 23's ECO (-0.4 ps, hold +10.4 ps, 18 slew) setup meets with 6.3
+ps and the slew misses fall from 18 to 12, all in the ECO's own view (func
+with the scan ports free, SS_aged and FF, no FF clock derate). Which pins the
+12 are was not read by the stop, and the ORFS final steps, the GDS and
+signoff run on this result had not ended.
 
 6 Not run
 ---------

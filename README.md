@@ -76,8 +76,9 @@ incremental route as an option. They were run only as trials on run 23's routed 
   make signoff run.
 - 18 output pins miss the slew limit, worst cm_req_queue[2] (202.6 ps): their drivers stand in channel A or
   at the top of a scan strip, and the wire crosses the SRAM row with no repeater. The ECO now puts a chain
-  of repeaters along each such output (run 24), but its trial was still routing at this commit, so its
-  effect after routing is not known.
+  of repeaters along each such output. In the trial on run 23's routed database (run 24) the ECO's own
+  view after routing and flavour swaps reads setup +6.3 ps, hold +8.3 ps and 12 slew misses (from 18); which
+  pins they are, and signoff run on that result, were not run.
 - clk skew is 87.7 ps at SS_aged against 58.8 ps (run 23), from the latest MSHR line registers
   (u_miss.g_mshr[0]) to the earliest registers of u_miss.response_data. Attempts: run 14 (SRAM clock pins in
   the ECO), run 17 (tree and hold), run 21 (leaf buffers moved to their registers, which removed the clock
