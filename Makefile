@@ -186,8 +186,9 @@ do-final:
 # routed database of the ORFS variant eco, which then runs its own final
 # stages and GDS.
 # eco_vt.tcl then swaps cell flavours on the routed and extracted result where
-# setup is under 5 ps (ECO_VT_MARGIN), keeping 17 ps of hold (the ECO's hold
-# margin) at each swapped cell's output. The ECO's own extraction read the
+# setup is under 5 ps (ECO_VT_MARGIN), and on the drivers of pins over the
+# slew limit, keeping 17 ps of hold (the ECO's hold margin) at each swapped
+# cell's output. The ECO's own extraction read the
 # same setup slack as sign-off on run 23 (-0.4 ps), so the margin covers only
 # rounding.
 RESULTS_ECO := $(BUILD)/orfs/results/asap7/sapodilla_aqm/eco

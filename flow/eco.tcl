@@ -38,6 +38,15 @@ proc extract_corners {} {
     read_spef -corner FF $spef
 }
 define_process_corner -ext_model_index 0 X
+# A net that the repair creates or changes has no extracted parasitics. With
+# the SPEF alone, the repair saw such nets without wire: in the trial of run
+# 24 the slew repair's own BUFx2 repeaters on 45 to 73 um of wire read 11 to
+# 27 ps in this session and 102 to 118 ps once routed, and setup read 18.0 ps
+# before the route and 0.2 ps after it. Placement estimates are made first
+# and the SPEF is read over them, so that every net as routed keeps its
+# extracted parasitics and the resizer estimates each net that it touches
+# from its placement (runs/25_full_signoff.rst).
+estimate_parasitics -placement
 extract_corners
 
 proc summary {label} {
@@ -219,19 +228,42 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -ve
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Cells that repair left as routed are LOCKED while the new and resized ones
 # are legalized, so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_repair {} {
+    global block routed
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_repair
+summary placed
+
+# Legalization moves a repeater that the slew repair put over an SRAM to the
+# SRAM's edge, and the resizer does not estimate the moved cell's nets again.
+# In the trial of run 24 such BUFx2 repeaters read 29 to 50 ps in this
+# session after legalization, 95 to 126 ps on placement estimates of the
+# final database and 102 to 118 ps once routed and extracted. Every net is
+# therefore estimated from the legalized placement, and the slew repair and
+# the hold repair run once more on that view before a second legalization.
+# Placement estimates read more slew than extraction on some routed nets
+# (24 pins against 12 on run 24's final database), so this pass may buffer
+# a few nets that did not need it.
+estimate_parasitics -placement
+summary estimated
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+legalize_repair
+estimate_parasitics -placement
+summary second
 
 # changed cells
 # A net that a new, resized, moved or pin-swapped cell is on, now or as

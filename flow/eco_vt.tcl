@@ -45,10 +45,6 @@ proc summary {label} {
 summary before
 
 set margin $::env(ECO_VT_MARGIN)
-if {[worst_slack -max] >= $margin} {
-    puts "eco_vt: setup meets the ${margin} ps margin, no swap"
-    return
-}
 
 # Swaps
 # repair_timing -sequence vt_swap stopped with a segmentation fault on this
@@ -77,6 +73,9 @@ proc output_hold {inst} {
 }
 set swapped {}
 set tried {}
+if {[worst_slack -max] >= $margin} {
+    puts "eco_vt: setup meets the ${margin} ps margin, no setup swap"
+}
 for {set round 0} {$round < 200 && [worst_slack -max] < $margin} {incr round} {
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
     set gained 0
@@ -108,6 +107,108 @@ for {set round 0} {$round < 200 && [worst_slack -max] < $margin} {incr round} {
     }
     if {!$gained} break
 }
+
+# Slew
+# A buffer that the ECO's slew repair adds is sized on estimated wires. In the
+# trial of run 24, 12 pins on 6 nets of such buffers (BUFx2, 45 to 73 um of
+# wire) read 102 to 118 ps once routed and extracted, against the SDC's
+# 100 ps. A faster flavour of the driver lowers the transition on its net
+# with the same outline, so the driver of each pin over the limit goes to
+# the next faster flavour while the pin stays over it. A swap is kept only
+# if the pin's slew falls, the worst setup slack does not fall below the
+# lower of its value before and ECO_VT_MARGIN, and the hold slack at the
+# driver's output stays at ECO_VT_HOLD ps or, if it was below, does not fall.
+# Where the driver has no faster flavour left, the driver of its first input
+# is tried once the same way, since the input transition also sets the
+# output's.
+proc slew_violators {} {
+    # pins over their limit, from report_check_types; a line that is neither
+    # a header nor a violation stops the session
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin limit]} {
+            dict set pins $pin $limit
+            continue
+        }
+        error "eco_vt: unparsed line of the slew report: $line"
+    }
+    if {[dict size $pins] != [sta::max_slew_violation_count]} {
+        error "eco_vt: slew report lists [dict size $pins] pins, the count is [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc net_driver {pin} {
+    if {[get_property $pin direction] eq "output"} { return $pin }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} { return $candidate }
+    }
+    return ""
+}
+# The driver of a cell's first input pin that has one
+proc input_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        set driver [net_driver $pin]
+        if {$driver ne ""} { return $driver }
+    }
+    return ""
+}
+proc try_swap {inst pin_name} {
+    global db swapped margin hold_floor
+    set from [[$inst getMaster] getName]
+    set to [faster $from]
+    set master [expr {$to eq "" ? "NULL" : [$db findMaster $to]}]
+    if {$master eq "NULL"} { return 0 }
+    set pin [get_pins $pin_name]
+    set slew_before [pin_slew $pin]
+    set setup_before [worst_slack -max]
+    set hold_before [output_hold $inst]
+    $inst swapMaster $master
+    set pin [get_pins $pin_name]
+    set slew_after [pin_slew $pin]
+    set setup_after [worst_slack -max]
+    set hold_after [output_hold $inst]
+    if {$slew_after < $slew_before && $setup_after >= min($setup_before, $margin) \
+            && ($hold_after >= $hold_floor || $hold_after >= $hold_before)} {
+        dict set swapped [$inst getName] [list $from $to]
+        puts [format "eco_vt: %s %s -> %s for %s, slew %.1f -> %.1f ps, setup WNS %.1f -> %.1f ps, hold at its output %.1f -> %.1f ps" \
+            [$inst getName] $from $to $pin_name $slew_before $slew_after $setup_before $setup_after $hold_before $hold_after]
+        return 1
+    }
+    $inst swapMaster [$db findMaster $from]
+    return 0
+}
+dict for {pin_name limit} [slew_violators] {
+    set pin [get_pins $pin_name]
+    if {[pin_slew $pin] <= $limit} continue
+    set driver [net_driver $pin]
+    if {$driver eq ""} {
+        puts "eco_vt: $pin_name has no driver, left as it is"
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    while {[pin_slew [get_pins $pin_name]] > $limit && [try_swap $inst $pin_name]} {}
+    if {[pin_slew [get_pins $pin_name]] <= $limit} continue
+    set upstream [input_driver $inst]
+    if {$upstream eq ""} continue
+    set up_inst [$block findInst [get_full_name [get_cells -of_objects $upstream]]]
+    if {$up_inst eq "NULL" || [[$up_inst getMaster] isBlock]} continue
+    while {[pin_slew [get_pins $pin_name]] > $limit && [try_swap $up_inst $pin_name]} {}
+    if {[pin_slew [get_pins $pin_name]] > $limit} {
+        puts [format "eco_vt: %s still at %.1f ps" $pin_name [pin_slew [get_pins $pin_name]]]
+    }
+}
+
 summary after
 puts "eco_vt: [dict size $swapped] cells swapped"
 if {[dict size $swapped]} {

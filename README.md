@@ -156,7 +156,7 @@ also needs rumur (Debian package `rumur`).
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make slvt-share` | SLVT share of a database (SLVT_DB) against 28% |
 | `make final` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps, fill and GDS |
+| `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold, then slew and hold again on placement estimates of the legalized cells), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps and on drivers of pins over the slew limit, fill and GDS |
 | `make signoff` | every stage up to the ECO, the hand-off views, `signoff run` on the ECO's database, the own checks and `make views-check`; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make own-checks` | reset-xcheck, slvt-share, hold-ff, routing-layers, clock-tree and scan-sim |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS_aged and FF, netlists, SPEF and the SDC of each mode |
