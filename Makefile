@@ -202,7 +202,7 @@ eco: final
 	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
 
 do-eco:
-	env ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) \
+	env ECO_INPUT=$(RESULTS)/5_route.odb ECO_INPUT_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) \
 	  SCAN_PORTS_FREE=1 HOLD_SLACK_MARGIN=17 RCX_RULES=$(RCX_RULES) MACRO_ROWS_HALO_X=$(MACRO_HALO_X) \
 	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) flow/eco.tcl

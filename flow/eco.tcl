@@ -47,7 +47,28 @@ define_process_corner -ext_model_index 0 X
 # extracted parasitics and the resizer estimates each net that it touches
 # from its placement (runs/25_full_signoff.rst).
 estimate_parasitics -placement
-extract_corners
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+    error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
+}
+# Extraction rewrites every wire in the session and drops the detailed
+# router's patches: on run 23's routed database the first 20,000 nets held
+# 25,840 patch rectangles before extract_parasitics and none after it. The
+# full route routes every wire again, but the incremental route keeps most of
+# them, and in run 24 it met 729,052 markers in its first iteration, small
+# M2 and M3 boxes on kept nets. The incremental route therefore reads the SPEF
+# that the route stage's final report extracted from the same wires
+# (ECO_INPUT_SPEF) and extracts nothing until its database is written.
+if {$eco_route eq "incremental"} {
+    set input_spef $::env(ECO_INPUT_SPEF)
+    if {![file isfile $input_spef]} {
+        error "eco: no SPEF of the routed input at $input_spef"
+    }
+    read_spef -corner SS_aged $input_spef
+    read_spef -corner FF $input_spef
+} else {
+    extract_corners
+}
 
 proc summary {label} {
     puts [format "eco: %-7s setup WNS %7.1f ps (%d), hold WNS %7.1f ps (%d), %d slew, %d capacitance" $label \
@@ -298,10 +319,6 @@ puts "eco: [dict size $changed] nets changed"
 # this ECO, the incremental route reported 729,052 violations at 30% of its
 # first iteration at 29.7 GB and was stopped
 # (runs/24_incremental_eco_port_repeaters.rst), so it is not the default.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full incremental}} {
-    error "eco: ECO_ROUTE is '$eco_route', not full or incremental"
-}
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0 }
