@@ -347,10 +347,14 @@ global_route -end_incremental -allow_congestion
 # a net that the repair did not touch, where a kept wire now blocks the only
 # access point. That net loses its wire too, and the route is run again, at
 # most ECO_ROUTE_ATTEMPTS times.
+# The error that detailed_route raises holds only the message id, so the
+# router's log is kept (utl::teeStringBegin) and the pin is read from the
+# line "Pin INSTANCE/TERMINAL does not have access point", in which the
+# instance name may keep the escapes of its brackets (run 26).
 proc pin_net {block text} {
-    # DRT-1231 names the pin as instance/terminal
-    if {![regexp {([^ ()]+)/([^ /()]+) \(} $text -> inst_name term_name]} { return "" }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name term_name]} { return "" }
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
     if {$inst eq "NULL"} { return "" }
     set iterm [$inst findITerm $term_name]
     if {$iterm eq "NULL"} { return "" }
@@ -360,15 +364,18 @@ file mkdir $::env(FLOW_REPORTS)
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
         detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]} {
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
         puts "eco: detailed route attempt $attempt ended in [expr {[clock seconds] - $start}] s"
         break
     }
     set net "NULL"
-    if {[string match *DRT-1231* $message] || [string match "*No access point*" $message]} {
-        set net [pin_net $block $message]
+    if {[string match *DRT-1231* $message] || [string match "*DRT-1231*" $route_log]} {
+        set net [pin_net $block $route_log]
     }
     if {$net eq "" || $net eq "NULL" || $attempt >= $attempts} {
         error "eco: detailed route attempt $attempt stopped: $message"
