@@ -29,8 +29,9 @@ sapodilla_aqm_FF_early.lib       ..         Early clock-to-output at FF
 ===============================  =========  ==========================================
 
 The figures in these notes are from the final database of run 13 unless a
-table or paragraph names run 20 (commit e7088c8) or run 23, the last full run
-(commit bdaa8dc), whose views were built and read back by the same targets. The power netlist is written but
+table or paragraph names run 20 (commit e7088c8), run 23 (commit bdaa8dc) or
+run 25, the last full run (commit f59dd40), whose views were built and read
+back by the same targets. The power netlist is written but
 not read back.
 
 2 Outline and pins
@@ -142,10 +143,10 @@ hclk   FF       40.2 ps   46.0 ps   sapodilla_aqm_FF.lib, run 13
 =====  =======  ========  ========  ====================================
 
 The clock tree check of run 13 gives an insertion delay of 352.6 ps for clk
-at SS_aged and a skew of 65.2 ps (45.1 ps at FF). In run 23 the clk sinks
-arrive from 288.8 to 376.5 ps at SS_aged (skew 87.7 ps, mean 320.7 ps) and
-from 159.6 to 214.3 ps at FF (54.7 ps, mean 175.2 ps), and the hclk sinks
-from 93.0 to 96.3 ps and from 48.0 to 51.3 ps (clock tree check on the ECO's
+at SS_aged and a skew of 65.2 ps (45.1 ps at FF). In run 25 the clk sinks
+arrive from 291.0 to 376.7 ps at SS_aged (skew 85.8 ps, mean 321.3 ps) and
+from 160.7 to 214.9 ps at FF (54.2 ps, mean 175.5 ps), and the hclk sinks
+from 92.9 to 96.2 ps and from 47.9 to 51.4 ps (clock tree check on the ECO's
 final database, extracted parasitics, no derate). A chip session that
 propagates its clocks takes the clock tree path from the model. A chip SDC
 with ideal clocks should set the latency at the block's clock pins to about
@@ -360,6 +361,12 @@ on 4 of 22, every one a scan output: scan_core output_early 7.66 ps and
 output_late 8.13 ps (against 5.00 and 7.38 ps), scan_fabric output_early
 5.15 ps and output_late 5.18 ps (against 5.00 ps), the model faster than the
 block in each. The tables of both corners are in runs/23_timing_models.txt.
+
+On run 25 check-abstract and check-gds pass, and both models are within
+tolerance on 22 of 22 figures. The scan outputs now end in a repeater near
+their pins, and the FF model's scan_core output_late is 1.46 ps under the
+block (against 7.72 ps); the largest difference at either corner is 2.27 ps
+(SS_aged, scan_fabric hold). The tables are in runs/25_timing_models.txt.
 
 11 Library scripts
 ==================

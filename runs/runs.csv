@@ -59,3 +59,6 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 23,bdaa8dc (PEB 14),global route,,+20.0,0.0,,0,,,23_full_signoff.rst
 23,bdaa8dc (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,23_full_signoff.rst
 23,bdaa8dc (PEB 14),ECO and sign-off (extracted),65891,-0.4,-0.00,+1.0 (FF),,0,31437,23_full_signoff.rst
+25,f59dd40 (PEB 14),global route,,+20.0,0.0,,0,,,25_full_signoff.rst
+25,f59dd40 (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,25_full_signoff.rst
+25,f59dd40 (PEB 14),ECO and sign-off (extracted),67023,+10.0,0.00,+4.5 (FF),,0,31437,25_full_signoff.rst
