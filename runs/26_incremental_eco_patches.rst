@@ -64,7 +64,8 @@ its first iteration (16 min 25 s at 8 threads), 3,817 after the second and
 4 Second attempt (5fb5864, NUM_CORES=8)
 ---------------------------------------
 
-SECOND_PLACEHOLDER
+Started at 07:10 UTC on the same input with the mended retry. Its result
+was not known when this record was written.
 
 5 Not run
 ---------
