@@ -1,8 +1,9 @@
 Run 26: incremental ECO route with the router's patches kept
 ============================================================
 
-Run 26 tries the incremental ECO route again (item 7 of the closure plan)
-after its cause was found. It is ``make do-eco ECO_ROUTE=incremental`` in
+Run 26 tries the incremental ECO route again (routing only the nets that the
+repair touches) after its cause was found. It is ``make do-eco
+ECO_ROUTE=incremental`` in
 the main checkout on copies of run 23's routed database (base/5_route.odb,
 its SDC and base/6_final.spef, aged libraries), which is byte for byte the
 routed database of run 25 (runs/25_full_signoff.rst). It is a trial: no

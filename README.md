@@ -33,7 +33,7 @@ before the pending rows were changed, gave SIGNOFF FAIL for one reason: nothing 
 of slack and electrical, and the command asks for such rows to be removed, which ca45738 does. Of the own
 checks, reset-xcheck, slvt-share, hold-ff, scan-sim and views-check pass, and clock-tree (clk skew 85.8 ps
 against 58.8 ps) and routing-layers (305 trunk nets with metal below M6) fail. Those two are exit criteria
-of the plan and stay open in signoff/pending.
+(the rows marked exit in the table below) and stay open in signoff/pending.
 
 Figures below come from run 25 (runs/25_full_signoff.rst, runs/signoff.csv written by that run, own checks in
 runs/25_own_checks.txt, models in runs/25_timing_models.txt). The commits after f59dd40 change records, the
@@ -103,8 +103,8 @@ was run only as a trial (runs/26_incremental_eco_patches.rst).
 
 `signoff run signoff/sapodilla_aqm.toml --release -D results=build/flow/orfs/results/asap7/sapodilla_aqm/eco
 --out build/signoff-release` on the build of run 25 gives SIGNOFF PASS with 29 checks passing, record among
-them (21 of 21 items against runs/signoff.csv of run 25). Release 1.0 is signed off by the signoff command, but
-it does not meet two exit criteria that the project's own checks judge: clk skew at SS_aged (85.8 ps against
+them (21 of 21 items against runs/signoff.csv of run 25). The signoff command signs release 1.0 off, but the
+release does not meet two exit criteria that the project's own checks judge: clk skew at SS_aged (85.8 ps against
 58.8 ps) and the clock trunk on M6 and M7 (305 of 412 nets). Both are listed under Open and in
 signoff/pending. The views of run 25 were built and read back by its make signoff, and views-check passes. The
 hand-off is the ECO's final database of run 25 (runs/25_full_signoff.rst).
@@ -138,8 +138,8 @@ Known limits of the release:
 - A workload that sends each queue in bursts parks more events and runs slower than one verdict every two
   cycles. Its rate is reported without a goal (specification section 4.6, case bursts).
 - ASAP7 has no antenna rules, and LVS traces metal and vias without device extraction.
-- clk skew at SS_aged (85.8 ps against 58.8 ps) and the trunk's metal below M6 miss two exit criteria of the
-  plan (Open). A chip that balances its clock to the block should use the insertion delays of
+- clk skew at SS_aged (85.8 ps against 58.8 ps) and the trunk's metal below M6 miss two exit criteria
+  (Open). A chip that balances its clock to the block should use the insertion delays of
   doc/integration.rst, section 5.
 
 ## Tools
