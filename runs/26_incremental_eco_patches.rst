@@ -65,8 +65,15 @@ its first iteration (16 min 25 s at 8 threads), 3,817 after the second and
 4 Second attempt (5fb5864, NUM_CORES=8)
 ---------------------------------------
 
-Started at 07:10 UTC on the same input with the mended retry. Its result
-was not known when this record was written.
+Started at 07:10 UTC on the same input with the mended retry, at 8 threads.
+The first route attempt stopped on DRT-1231 at the same pin after 2,238 s;
+the retry read net30368 from the router's log, destroyed its wire and ran
+the route again, which ended in 2817 s. The ECO's own view after the route:
+setup 8.7 ps, hold 14.8 ps, 1 slew pins. eco_vt.tcl then swapped one
+driver (wire38902 to SLVT, place32158/A 100.4 to 94.8 ps) and read setup
++8.7 ps, hold +14.8 ps and 0 slew pins. The router's marker count at the
+end, the wire kept and the signoff run on this result were not read before
+the session's records were written.
 
 5 Not run
 ---------
