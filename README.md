@@ -84,13 +84,16 @@ was run only as a trial (runs/26_incremental_eco_patches.rst).
   each rail it crosses, whose M6 box blocks the M6 tracks near the rails, and a trunk on such a track drops
   to M4 or M5 at each strap (runs/25_full_signoff.rst, section 6). Attempts: run 13 (layer range), run 18
   (trunk routed and fixed ahead of the signals, stopped at its first detailed-route iteration for memory).
-  A third attempt, on the grid or on the trunk's tracks, has not been made.
+  Run 27 routed the trunk nets alone: 306 of 412 fail with the stock tracks and 306 with one mid-row M6
+  track per row, which sends them to M4 and M5 (runs/27_trunk_m6_tracks.rst). That experiment is not a fix;
+  a grid with fewer stacks was not run.
 - The ECO routes every signal wire again by default. The incremental route (ECO_ROUTE=incremental) met
   729,052 markers in run 24 because the session's extraction drops the router's patches from every kept wire;
   it now reads the routed input's SPEF instead. On the repair of run 25 it went from 20,507 markers after its
   first iteration to 1,678 after its second, then stopped on a pin without access point (DRT-1231) whose
-  retry could not read the pin; that retry is mended and was run again as a trial
-  (runs/26_incremental_eco_patches.rst). Attempts: runs 19, 24 and 26.
+  retry could not read the pin. With the retry mended, the trial's route ended after one retry (2,817 s) and
+  read setup +8.7 ps, hold +14.8 ps and 0 slew pins after one flavour swap, in the ECO's own view; no signoff
+  run was made on it (runs/26_incremental_eco_patches.rst). Attempts: runs 19, 24 and 26.
 - tests/formal/run_mutant104.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL.
 - The second hold repair of the clock tree stage applies the fast-corner derate at SS_aged too, which is
   pessimistic. HOLD_SLACK_MARGIN after global route has no derate pass.
