@@ -29,9 +29,10 @@ sapodilla_aqm_FF_early.lib       ..         Early clock-to-output at FF
 ===============================  =========  ==========================================
 
 The figures in these notes are from the final database of run 13 unless a
-table or paragraph names run 20 (commit e7088c8), run 23 (commit bdaa8dc) or
-run 25, the last full run (commit f59dd40), whose views were built and read
-back by the same targets. The power netlist is written but
+table or paragraph names run 20 (commit e7088c8), run 23 (commit bdaa8dc),
+run 25 (commit f59dd40) or run 29, the release run (commit 90bd019), whose
+views were built and read back by the same targets. The Liberty models,
+abstract, netlist and SDC of run 29 equal those of run 25 byte for byte. The power netlist is written but
 not read back.
 
 2 Outline and pins
@@ -143,7 +144,7 @@ hclk   FF       40.2 ps   46.0 ps   sapodilla_aqm_FF.lib, run 13
 =====  =======  ========  ========  ====================================
 
 The clock tree check of run 13 gives an insertion delay of 352.6 ps for clk
-at SS_aged and a skew of 65.2 ps (45.1 ps at FF). In run 25 the clk sinks
+at SS_aged and a skew of 65.2 ps (45.1 ps at FF). In runs 25 and 29 the clk sinks
 arrive from 291.0 to 376.7 ps at SS_aged (skew 85.8 ps, mean 321.3 ps) and
 from 160.7 to 214.9 ps at FF (54.2 ps, mean 175.5 ps), and the hclk sinks
 from 92.9 to 96.2 ps and from 47.9 to 51.4 ps (clock tree check on the ECO's
@@ -362,7 +363,7 @@ output_late 8.13 ps (against 5.00 and 7.38 ps), scan_fabric output_early
 5.15 ps and output_late 5.18 ps (against 5.00 ps), the model faster than the
 block in each. The tables of both corners are in runs/23_timing_models.txt.
 
-On run 25 check-abstract and check-gds pass, and both models are within
+On runs 25 and 29 check-abstract and check-gds pass, and both models are within
 tolerance on 22 of 22 figures. The scan outputs now end in a repeater near
 their pins, and the FF model's scan_core output_late is 1.46 ps under the
 block (against 7.72 ps); the largest difference at either corner is 2.27 ps

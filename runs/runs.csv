@@ -62,3 +62,9 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 25,f59dd40 (PEB 14),global route,,+20.0,0.0,,0,,,25_full_signoff.rst
 25,f59dd40 (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,25_full_signoff.rst
 25,f59dd40 (PEB 14),ECO and sign-off (extracted),67023,+10.0,0.00,+4.5 (FF),,0,31437,25_full_signoff.rst
+26,5fb5864 (PEB 14),incremental ECO route on run 25's routed database,,+8.7 (ECO view),,+14.8 (ECO view),,not read,,26_incremental_eco_patches.rst
+27,working tree (PEB 14),trunk nets alone on run 25's clock tree database (detailed route),,,,,,0 (router),,27_trunk_m6_tracks.rst
+28,working tree (PEB 14),trunk nets alone with rail strips (detailed route; layer-range variants stopped),,,,,,0 (router),,28_trunk_rail_strips.rst
+29,90bd019 (PEB 14),global route,,+20.0,0.0,,0,,,29_release_signoff.rst
+29,90bd019 (PEB 14),detailed route (extracted),,+25.7,,-4.2 (ECO view),,0 (router),,29_release_signoff.rst
+29,90bd019 (PEB 14),ECO and sign-off (extracted),67023,+10.0,0.00,+4.5 (FF),,0,31437,29_release_signoff.rst
