@@ -27,14 +27,17 @@ call of 3 h 26 min on 8 threads (runs/29_release_signoff.rst). Its figures equal
 
 The signoff command signs the block off. The sign-off run inside make signoff gives SIGNOFF PASS with 28
 checks, and the release run (`signoff run signoff/sapodilla_aqm.toml --release`) on the same build gives
-SIGNOFF PASS: 29 checks pass, record among them (21 of 21 items against runs/signoff.csv), and frozen, antenna, rebuilt, levels and faults do not apply. Of the own checks, reset-xcheck, slvt-share, hold-ff, scan-sim and views-check pass, and
-clock-tree (clk skew 85.8 ps against 58.8 ps) and routing-layers (305 trunk nets with metal below M6) fail.
-Those two are exit criteria (the rows marked exit in the table below). Each has had three attempts, and both
-stay open in signoff/pending, so the block is not signed off against its exit criteria.
+SIGNOFF PASS: 29 checks pass, record among them (21 of 21 items against runs/signoff.csv), and frozen,
+antenna, rebuilt, levels and faults do not apply. Of the own checks, reset-xcheck, slvt-share, hold-ff,
+scan-sim and views-check pass, and clock-tree (clk skew 85.8 ps against 58.8 ps) and routing-layers (305 trunk
+nets with metal below M6) fail. Those two are exit criteria (the rows marked exit in the table below). Each
+has had three attempts, and both stay open in signoff/pending, so the block is not signed off against its exit
+criteria.
 
 Figures below come from run 29 at 90bd019 (runs/29_release_signoff.rst, runs/signoff.csv, own checks in
 runs/29_own_checks.txt). Run 29's timing models, abstract, netlist and func SDC equal run 25's byte for byte,
-so the model comparison of runs/25_timing_models.txt holds for them. The commits after 90bd019 change records and the README only.
+so the model comparison of runs/25_timing_models.txt holds for them. The commits after 90bd019 change records,
+documents and the pending rows only.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -80,7 +83,7 @@ so the model comparison of runs/25_timing_models.txt holds for them. The commits
   nets alone with every M6 track that a supply via stack blocks taken away, and still 326 of 412 failed, so
   the stacks are not the main cause. Most of the lower metal lies within a few um of the tree cells' pins,
   where the detailed router reaches the M1 pins and joins nearby pins on M2 to M5. Held to M6 and M7, the
-  router found no path to the pins of 78 to 112 nets (DRT-0255) (runs/28_trunk_rail_strips.rst). Trunk wiring
+  router found no path to the pins of 78 to 112 nets, with DRT-0255 (runs/28_trunk_rail_strips.rst). Trunk wiring
   drawn by the flow itself, with a stack to M6 at each tree cell pin, was not written.
 - The ECO routes every signal wire again by default. The incremental route (ECO_ROUTE=incremental) met
   729,052 markers in run 24 because the session's extraction drops the router's patches from every kept wire;
