@@ -151,7 +151,8 @@ do-cts:
 # =============================================================================
 global-route: cts
 	@$(STAGE) global-route --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/route_report.tcl \
+	  --inputs $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/clock_route.tcl flow/trunk_wires.tcl flow/post_global_route.tcl \
+	    flow/route_report.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb $(REPORTS)/global_route.rpt -- $(MAKE) --no-print-directory do-global-route
 
 do-global-route:
@@ -161,7 +162,7 @@ do-global-route:
 # Detailed route, antenna repair and filler cells
 route: global-route
 	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/global-route flow/route.mk \
+	  --inputs $(STAMPS)/global-route flow/route.mk flow/pre_detail_route.tcl \
 	  --outputs $(RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-route
 
 do-route:
@@ -198,7 +199,7 @@ MACRO_HALO_X := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config
 
 eco: final
 	@$(STAGE) eco --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/final flow/eco.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
+	  --inputs $(STAMPS)/final flow/eco.tcl flow/trunk_wires.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
 	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
 
 do-eco:

@@ -28,29 +28,7 @@ if {$trunk_step} {
 source [file join [file dirname $this_script] global_route.tcl]
 set block [ord::get_db_block]
 
-# Shapes, summed half perimeter, patches and entries of a wire, to compare
-# two encodings
-set paths [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set step  [odb::dbWirePathShape]
-proc wire_signature {wire} {
-    global paths path step
-    set shapes 0
-    set extent 0
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $step]} {
-            set shape [$step cget -shape]
-            incr shapes
-            incr extent [expr {[$shape xMax] - [$shape xMin] + [$shape yMax] - [$shape yMin]}]
-        }
-    }
-    set patches 0
-    for {set i 0} {$i < [$wire length]} {incr i} {
-        if {([$wire getOpcode $i] & 0x1F) == 14} { incr patches }
-    }
-    return [list $shapes $extent $patches [$wire length]]
-}
+source [file join [file dirname $this_script] trunk_wires.tcl]
 
 # =============================================================================
 # Trunk session
@@ -120,6 +98,83 @@ if {$trunk_step} {
     }
     utl::info FLW 916 "clock_route: $removed cells removed from the scratch block, [llength [$block getInsts]] kept"
 
+    # Lower metal outside the pin windows
+    # Left to itself the router joins nearby pins of a trunk net on M2 to M5
+    # and reaches its M6 and M7 wire there (run 27: 306 of 412 nets, with no
+    # signal net in the way). Obstructions on M2 to M5 cover the scratch
+    # block apart from a window of 0.5 um round each pin of a trunk net,
+    # which is the pin access that the trunk rule allows. The complement of
+    # the windows is cut into bands between the windows' edges in y, and a
+    # gap that stays the same from one band to the next grows upward.
+    set access [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+    set pins {}
+    foreach net $trunks {
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set windows [lmap pin $pins {
+        lassign $pin x0 y0 x1 y1
+        list [expr {$x0 - $access}] [expr {$y0 - $access}] [expr {$x1 + $access}] [expr {$y1 + $access}]
+    }]
+
+    set die [$block getDieArea]
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lappend edges [expr {max([$die yMin], min([$die yMax], [lindex $window 1]))}]
+        lappend edges [expr {max([$die yMin], min([$die yMax], [lindex $window 3]))}]
+    }
+    set edges   [lsort -integer -unique $edges]
+    set windows [lsort -integer -index 1 $windows]
+    set next    0
+    set active  {}
+    set open    {}
+    set gaps    {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        while {$next < [llength $windows] && [lindex $windows $next 1] <= $low} {
+            lappend active [lindex $windows $next]
+            incr next
+        }
+        set current {}
+        foreach window $active {
+            if {[lindex $window 3] > $low} { lappend current $window }
+        }
+        set active $current
+        set spans [lsort -integer -index 0 [lmap window $active {list [lindex $window 0] [lindex $window 2]}]]
+        set band {}
+        set x [$die xMin]
+        foreach span $spans {
+            lassign $span from to
+            if {$from > $x} { lappend band [list $x $from] }
+            set x [expr {max($x, $to)}]
+        }
+        if {$x < [$die xMax]} { lappend band [list $x [$die xMax]] }
+        set still {}
+        foreach gap $band {
+            if {[dict exists $open $gap]} {
+                dict set still $gap [dict get $open $gap]
+                dict unset open $gap
+            } else {
+                dict set still $gap $low
+            }
+        }
+        dict for {gap bottom} $open {
+            lappend gaps [list [lindex $gap 0] $bottom [lindex $gap 1] $low]
+        }
+        set open $still
+    }
+    dict for {gap bottom} $open {
+        lappend gaps [list [lindex $gap 0] $bottom [lindex $gap 1] [$die yMax]]
+    }
+    foreach name {M2 M3 M4 M5} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        foreach gap $gaps {
+            odb::dbObstruction_create $block $layer {*}$gap
+        }
+    }
+    utl::info FLW 917 "clock_route: [llength $windows] pin windows, [llength $gaps] obstructions on each of M2 to M5"
+
     global_route -congestion_iterations 30 -verbose
     detailed_route -droute_end_iter 64 -verbose 1 \
         -output_drc $::env(REPORTS_DIR)/5_0_clock_route_drc.rpt
@@ -129,49 +184,11 @@ if {$trunk_step} {
     # wires by name
     set channel [open $trunk_wires w]
     foreach net $trunks {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { utl::error FLW 911 "clock_route: trunk net [$net getName] is not routed" }
-        # The decoder gives no patch offsets in Tcl, so they are read from
-        # the raw wire, in which a patch is opcode 14 and three operands.
-        set rects {}
-        for {set i 0} {$i < [$wire length]} {incr i} {
-            if {([$wire getOpcode $i] & 0x1F) == 14} {
-                lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$i + $offset}]}]
-            }
-        }
-        set ops {}
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-            switch $op {
-                0  { lappend ops [list path [[$decoder getLayer] getName]] }
-                1  { lappend ops [list junction [$decoder getJunctionValue]] }
-                2  { lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
-                3  { lappend ops [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
-                4  { lappend ops [list point {*}[$decoder getPoint]] }
-                5  { lappend ops [list point {*}[$decoder getPoint_ext]] }
-                6  { lappend ops [list via [[$decoder getVia] getName]] }
-                7  { lappend ops [list tech_via [[$decoder getTechVia] getName]] }
-                8  {
-                    set rects [lassign $rects rect]
-                    lappend ops [list rect {*}$rect]
-                }
-                9  {
-                    set iterm [$decoder getITerm]
-                    lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-                }
-                10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
-                11 {
-                    set rule [$decoder getRule]
-                    lset ops end [list {*}[lindex $ops end] [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
-                }
-                default { utl::error FLW 912 "clock_route: [$net getName] has wire opcode $op" }
-            }
-        }
-        puts $channel [list [$net getName] [wire_signature $wire] $ops]
+        if {[$net getWire] eq "NULL"} { utl::error FLW 911 "clock_route: trunk net [$net getName] is not routed" }
+        puts $channel [trunk_wire_entry $net]
     }
     close $channel
-    return
+    exit 0
 }
 
 # =============================================================================
@@ -256,44 +273,6 @@ utl::info FLW 908 "clock_route: trunk route took [expr {[clock seconds] - $start
 # =============================================================================
 # The detailed router reads a net whose wire is encoded FIXED as fixed. It
 # never rips such a net up and routes the signal nets round its shapes.
-set tech [ord::get_db_tech]
-set channel [open $trunk_wires]
-set fixed 0
-while {[gets $channel line] >= 0} {
-    lassign $line name signature ops
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 913 "clock_route: no net $name" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach entry $ops {
-        set args [lassign $entry kind]
-        set rule {}
-        if {$kind in {path junction} && [llength $args] == 3} {
-            lassign $args start ndr layer
-            set rule [[$block findNonDefaultRule $ndr] getLayerRule [$tech findLayer $layer]]
-        }
-        switch $kind {
-            path     { $encoder newPath [$tech findLayer [lindex $args 0]] FIXED {*}$rule }
-            junction { $encoder newPath [lindex $args 0] FIXED {*}$rule }
-            short    { $encoder newPathShort [lindex $args 0] [$tech findLayer [lindex $args 1]] FIXED }
-            vwire    { $encoder newPathVirtualWire [lindex $args 0] [$tech findLayer [lindex $args 1]] FIXED }
-            point    { $encoder addPoint {*}$args }
-            via      { $encoder addVia [$block findVia [lindex $args 0]] }
-            tech_via { $encoder addTechVia [$tech findVia [lindex $args 0]] }
-            rect     { $encoder addRect {*}$args }
-            iterm    { $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]] }
-            bterm    { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
-        }
-    }
-    $encoder end
-    $net setWireType FIXED
-    if {[wire_signature $wire] ne $signature} {
-        utl::error FLW 914 "clock_route: $name encoded to shapes and extent [wire_signature $wire], routed $signature"
-    }
-    incr fixed
-}
-close $channel
+set fixed [trunk_wires_restore $trunk_wires all]
 if {$fixed != [llength $trunks]} { utl::error FLW 915 "clock_route: $fixed wires read for [llength $trunks] trunk nets" }
 utl::info FLW 907 "clock_route: $fixed trunk nets routed and FIXED"

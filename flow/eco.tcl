@@ -54,21 +54,17 @@ if {$eco_route ni {full incremental}} {
 # Extraction rewrites every wire in the session and drops the detailed
 # router's patches: on run 23's routed database the first 20,000 nets held
 # 25,840 patch rectangles before extract_parasitics and none after it. The
-# full route routes every wire again, but the incremental route keeps most of
-# them, and in run 24 it met 729,052 markers in its first iteration, small
-# M2 and M3 boxes on kept nets. The incremental route therefore reads the SPEF
-# that the route stage's final report extracted from the same wires
-# (ECO_INPUT_SPEF) and extracts nothing until its database is written.
-if {$eco_route eq "incremental"} {
-    set input_spef $::env(ECO_INPUT_SPEF)
-    if {![file isfile $input_spef]} {
-        error "eco: no SPEF of the routed input at $input_spef"
-    }
-    read_spef -corner SS_aged $input_spef
-    read_spef -corner FF $input_spef
-} else {
-    extract_corners
+# incremental route keeps most wires, and in run 24 it met 729,052 markers in
+# its first iteration, small M2 and M3 boxes on kept nets. The full route
+# keeps the FIXED clock trunk wires. Both therefore read the SPEF that the
+# route stage's final report extracted from the same wires (ECO_INPUT_SPEF)
+# and extract nothing until the database is written.
+set input_spef $::env(ECO_INPUT_SPEF)
+if {![file isfile $input_spef]} {
+    error "eco: no SPEF of the routed input at $input_spef"
 }
+read_spef -corner SS_aged $input_spef
+read_spef -corner FF $input_spef
 
 proc summary {label} {
     puts [format "eco: %-7s setup WNS %7.1f ps (%d), hold WNS %7.1f ps (%d), %d slew, %d capacitance" $label \
@@ -98,6 +94,22 @@ foreach inst [$block getInsts] {
 # Fillers leave first, so that repair buffers find free sites, and the
 # global router keeps the routed nets as they are.
 remove_fillers
+
+# trunk wires as routed
+# The incremental global route destroys the wire of each net that it takes
+# as changed, FIXED trunk wires too (55 of 412 in the global route stage of
+# run 30, with no cell on them changed). They are saved here and those not
+# changed by the repair are encoded again after the global route.
+source $::env(PROJECT)/flow/trunk_wires.tcl
+set trunk_file [file rootname $::env(ECO_OUTPUT)]_trunk_wires.tcl
+file mkdir [file dirname $trunk_file]
+set channel [open $trunk_file w]
+foreach net [$block getNets] {
+    if {[$net getWireType] ne "FIXED" || [$net getWire] eq "NULL"} continue
+    puts $channel [trunk_wire_entry $net]
+}
+close $channel
+
 global_route -start_incremental
 
 # A net that repair creates has no extracted parasitics, so the setup repair
@@ -325,22 +337,39 @@ proc destroy_wire {net} {
     odb::dbWire_destroy $wire
     return 1
 }
+# The clock trunk wires that the global route stage drew on M6 and M7
+# (clock_route.tcl) are FIXED and stay, unless the repair changed the net.
 set destroyed 0
 set kept 0
+set trunks_kept 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWireType] eq "FIXED" && [$net getWire] ne "NULL" && ![dict exists $changed [$net getName]]} {
+        incr trunks_kept
+        continue
+    }
     if {$eco_route eq "full" || [dict exists $changed [$net getName]]} {
         incr destroyed [destroy_wire $net]
     } elseif {[$net getWire] ne "NULL"} {
         incr kept
     }
 }
-puts "eco: $eco_route route, $destroyed signal wires destroyed, $kept kept"
+puts "eco: $eco_route route, $destroyed signal wires destroyed, $kept kept, $trunks_kept FIXED trunk wires kept"
 
 # With the wires of the changed nets gone, the global router routes those
 # nets again and writes their guides. Congestion left here is the detailed router's to clear, and the sign-off
 # routing check judges the result.
 global_route -end_incremental -allow_congestion
+
+set kept_file [file rootname $::env(ECO_OUTPUT)]_trunk_kept.tcl
+set input  [open $trunk_file]
+set output [open $kept_file w]
+while {[gets $input line] >= 0} {
+    if {![dict exists $changed [lindex $line 0]]} { puts $output $line }
+}
+close $input
+close $output
+puts "eco: [trunk_wires_restore $kept_file missing] trunk wires encoded again after the global route"
 
 # routing
 # On a routed block the router can stop in pin access (DRT-1231) on a pin of

@@ -96,6 +96,55 @@ if {$moved} {
     detailed_placement
 }
 
+# =============================================================================
+# Registers on the branch nets
+# =============================================================================
+# The tree builder can leave a register on a net that otherwise drives
+# buffers of the next level (u_miss.response_data[24] on clknet_6_42_0_clk_regs
+# in run 30), so that register is clocked a whole buffer before its
+# neighbours. It was the earliest sink of runs 23 to 29. Such registers get a
+# leaf buffer of their own, of the size the tree builder uses for its leaves,
+# at their centre.
+set leaf_cell BUFx8_ASAP7_75t_L
+set short 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr branches }
+            }
+        } elseif {[regexp {DFF|SDF} $master]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$branches || ![llength $registers]} continue
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set location [list [expr {$sx / [llength $registers] / $dbu}] [expr {$sy / [llength $registers] / $dbu}]]
+    set pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location $location \
+        -buffer_name clock_leaf -net_name clock_leaf_net
+    [[lindex $registers 0] getNet] setSigType CLOCK
+    puts [format "post_cts: %d registers of %s, which drives %d branches, on a leaf buffer at (%.1f, %.1f) um" \
+        [llength $registers] [$net getName] $branches {*}$location]
+    incr short
+}
+puts "post_cts: $short branch nets with registers"
+if {$short} {
+    detailed_placement
+}
+
 # leaf nets of each tree
 # A leaf net drives at least one register. Nets that drive only clock gates
 # are left out, because the tree builder clocks the gates early on a tree of

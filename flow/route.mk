@@ -36,12 +36,22 @@ export FUNC_SDC               = $(PROJECT)/constraints/func.sdc
 # =============================================================================
 # Global route
 # =============================================================================
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW)/global_route.tcl
+# clock_route.tcl sets the layer ranges (global_route.tcl) and routes the
+# clock trunks on M6 and M7 in a session of their own, ahead of the signal
+# nets, as FIXED wires.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW)/clock_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW)/post_global_route.tcl
 
 # Repair after global route runs with the global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# The platform has no antenna diode (GRT-0246), so antenna repair after global
+# route cannot insert one, and with the FIXED trunk wires in the block its
+# checker stops with ANT-0008.
+export SKIP_ANTENNA_REPAIR    = 1
 
 # =============================================================================
 # Detailed route and finish
 # =============================================================================
 export SKIP_REPORT_METRICS    = 1
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW)/pre_detail_route.tcl

@@ -36,8 +36,10 @@ criteria.
 
 Figures below come from run 29 at 90bd019 (runs/29_release_signoff.rst, runs/signoff.csv, own checks in
 runs/29_own_checks.txt). Run 29's timing models, abstract, netlist and func SDC equal run 25's byte for byte,
-so the model comparison of runs/25_timing_models.txt holds for them. The commits after 90bd019 change records,
-documents and the pending rows only.
+so the model comparison of runs/25_timing_models.txt holds for them. Release 1.0 is rebuilt from commit 90bd019
+(`git checkout 90bd019 && make signoff NUM_CORES=8`). The commits after it change the clock trunk route, the
+clock tree stage and the ECO for release 1.1 (runs/30_trunk_pin_windows.rst), and no full run has been made
+on them yet, so the table still gives run 29's figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
