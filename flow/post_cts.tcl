@@ -221,7 +221,7 @@ estimate_parasitics -placement
 # The tree builder balances the branches behind clock gates coarsely, and
 # those a level shorter than the free tree clocked their registers up to 40 ps
 # before the mean. Each gate whose registers arrive on average more than
-# 10 ps early drives its branch through one more buffer.
+# 10 ps early is tried with one more buffer after it.
 set gate_of {}
 set arrival_of {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -265,10 +265,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         if {$mean > $clk_mean - 10.0} continue
         set output [get_pins -of_objects [get_cells $gate] -filter "direction==output"]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $output] \
-            -buffer_name clock_balance_$delayed -net_name clock_balance_net_$delayed
-        puts [format "post_cts: pass %d, %s branch (%d registers) %.1f ps before the mean, one buffer added" \
-            $pass $gate [llength $pins] [expr {$clk_mean - $mean}]]
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $output] \
+            -buffer_name clock_balance_$delayed -net_name clock_balance_net_$delayed]
+        if {$buffer eq ""} { error "post_cts: no balance buffer inserted after $gate" }
+        estimate_parasitics -placement
+        set later [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+        # A buffer adds about 29 ps once routed (run 30), so a branch 10 to
+        # 15 ps early ended later than the mean by more than it had been
+        # early. The buffer stays only where it brings the branch nearer.
+        if {abs($later - $clk_mean) >= abs($mean - $clk_mean)} {
+            remove_buffers $buffer
+            estimate_parasitics -placement
+            puts [format "post_cts: pass %d, %s branch (%d registers) %.1f ps before the mean, %.1f ps after with a buffer, none added" \
+                $pass $gate [llength $pins] [expr {$clk_mean - $mean}] [expr {$later - $clk_mean}]]
+            continue
+        }
+        puts [format "post_cts: pass %d, %s branch (%d registers) %.1f ps before the mean, %.1f ps after with a buffer, one buffer added" \
+            $pass $gate [llength $pins] [expr {$clk_mean - $mean}] [expr {$later - $clk_mean}]]
         incr delayed
         incr added
     }

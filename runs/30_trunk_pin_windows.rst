@@ -97,10 +97,19 @@ Across two of its own windows                      103
 Elsewhere                                          64
 =================================================  ==========
 
-Windows of different nets overlap at every tree cell (the input and output
-pins of a buffer lie 0.2 to 0.4 um apart) and wherever tree cells are
-neighbours, and the holes join into larger regions. The router then runs
-M4 and M5 (1,590 of the 1,720 shapes) through another pin's window.
+Windows of different nets overlap at every tree cell, whose input and
+output pins lie less than 1 um apart, and wherever tree cells are
+neighbours, so the holes join into larger regions. The router then runs M4
+and M5 (1,590 of the 1,720 shapes) through another pin's window.
+
+Variant H2 cut every pair of overlapping windows apart, across the axis on
+which their pins lie farther apart, with a wall of 0.04 um at the midpoint
+(runs/scripts/trunk_cut_windows.tcl, 4,671 pairs, 4,952 obstructions a
+layer). It reached every pin, but its route did not converge: 2,370
+markers after the first iteration and 902 after the eleventh, 5 min an
+iteration at 6 threads, mostly spacing and shorts on M2 to M5, where the
+cut windows are narrow. It was stopped there. Which objects the markers
+involve was not read.
 
 3 Trunk wires through the flow
 ------------------------------
@@ -128,3 +137,122 @@ The ECO's full route kept every signal wire of no net before. It now keeps
 the FIXED trunk wires, and reads the SPEF of the route stage's final report
 instead of extracting in its session, since extraction drops the patches
 of every wire that the session keeps.
+
+4 Route and ECO
+---------------
+
+The stages after the clock tree were run by hand on the same build with
+``make do-global-route``, ``do-route``, ``do-final`` and ``do-eco`` at 8
+threads, with the trunk wires of section 2. The trunk session was not run
+again for the global route stage after the first two faults of section 3
+were fixed: its wire file was read back, and the 55 lost wires were
+encoded again by hand with flow/post_global_route.tcl before the detailed
+route. No make signoff and no signoff run was made on this build.
+
+========================================  ================  ================
+Figure                                    Run 29            Run 30
+========================================  ================  ================
+global route overflow                     0                 0
+detailed route markers / time             0 / 3,621 s       0 / 4,877 s
+detailed route peak memory                25.5 GB           26.3 GB
+routed, extracted (ECO's first line)      setup +25.7 ps,   setup +10.8 ps,
+                                          hold -4.2 ps,     hold -0.2 ps,
+                                          71 slew pins      63 slew pins
+trunk nets off M6 and M7, routed          305 of 412        223 of 412
+========================================  ================  ================
+
+The trunk count on the routed database equals the trunk session's (223
+nets, 40,377 shapes checked), so the signal route left every FIXED trunk
+wire as it was.
+
+5 Clock skew
+------------
+
+make clock-tree on the routed database before the ECO (base/6_final.odb)
+reads clk skew 54.9 ps at SS_aged, against 85.8 ps in run 29 and a limit of
+58.8 ps, and 34.3 ps at FF.
+
+::
+
+    clk    SS_aged    9459     300.0     319.8     354.9      54.9      58.8     ok
+           earliest u_miss.u_request_queue.cm_req_valid$_SDFF_PN0_/CLK, latest u_miss.g_mshr[3].line_q[41]$_DFF_P_/CLK
+    clk    FF         9459     163.3     172.7     197.6      34.3      58.8     ok
+
+runs/scripts/clock_branches.tcl read the two branches at SS_aged with the
+route stage's SPEF (late arrivals, derates included). The latest sinks hang
+on a gated MSHR line branch with one balance buffer, the earliest on the
+register tree.
+
+=========================================  =========  ===========  ========
+Latest branch, u_miss.g_mshr[3] line       Cell       Net (um)     At (ps)
+=========================================  =========  ===========  ========
+clkbuf_0_clk                               BUFx8      41.1         83.9
+clkbuf_1_1__f_clk                          BUFx8      128.2        138.4
+clkbuf_leaf_10_clk                         BUFx8      3.2          184.1
+u_miss.g_mshr[3].u_line_gate.u_cell        ICGx1      0.4          210.0
+clock_balance_2539152                      BUFx4      1.1          238.9
+clkbuf_0_u_miss.g_mshr[3].line_clock       BUFx8      93.4         280.9
+clkbuf_2_0_0_u_miss.g_mshr[3].line_clock   BUFx12     93.7         331.0
+clkbuf_4_0__f_u_miss.g_mshr[3].line_clock  BUFx8      48.7         379.3
+=========================================  =========  ===========  ========
+
+=========================================  =========  ===========  ========
+Earliest branch, register tree             Cell       Net (um)     At (ps)
+=========================================  =========  ===========  ========
+delaybuf_8_clk                             BUFx8      30.0         74.0
+clkbuf_regs_0_clk                          BUFx8      2.4          102.3
+clkbuf_0_clk_regs                          BUFx8      77.1         139.0
+clkbuf_1_0_0_clk_regs                      BUFx12     52.8         177.2
+clkbuf_2_0_0_clk_regs                      BUFx12     76.8         218.0
+clkbuf_4_2_0_clk_regs                      BUFx12     35.0         256.3
+clkbuf_6_11_0_clk_regs                     BUFx12     18.2         289.4
+clkbuf_leaf_564_clk_regs                   BUFx8      4.7          319.6
+=========================================  =========  ===========  ========
+
+Each row gives the cell that drives the net, the net's routed length and
+the arrival at the net's loads. The trunk nets of the gated branch run 93 um
+from the gate at x 165 um across u_way3 to the MSHR lines in the channel at
+x 135 um, and its leaf net is 48.7 um, all below M6 as a leaf may be. The
+balance buffer after the gate adds 29 ps once routed, while the tree stage
+added it to branches that it estimated 10 to 16 ps early, so those branches
+ended later than the mean by more than they had been early.
+
+Two changes to the tree stage follow from the reading. They were run only
+at the tree stage of a copy of this build (``make do-cts NUM_CORES=4``), on
+placement estimates, and no route was made with them:
+
+- A register on a net that otherwise drives the next level's buffers gets
+  a leaf buffer of its own. The tree builder left one such register,
+  u_miss.response_data[24] on clknet_6_42_0_clk_regs, which was the
+  earliest sink of runs 23 to 29.
+- A balance buffer stays only where it brings its branch nearer the mean.
+  5 of the 36 branches tried keep no buffer, u_miss.g_mshr[0]'s line among
+  them (10.3 ps early, 13.6 ps late with the buffer).
+
+==========================================  ============  ===========  ===========
+Tree stage, estimates at SS_aged            As run        Leaf buffer  Both
+==========================================  ============  ===========  ===========
+clk sinks spread after the SRAM buffers     46.7 ps       39.9 ps      35.5 ps
+hold buffers (first and second repair)      2,457 + 9     2,446 + 5    2,447 + 15
+hold WNS at FF with the clock derate        +4.5 ps       +4.5 ps      +4.3 ps
+==========================================  ============  ===========  ===========
+
+6 Result and not run
+--------------------
+
+The trunk layer rule is still missed, at 223 of 412 nets against 305, and
+stays in signoff/pending. This is its fourth attempt. Run 30 shows that the
+router can reach every trunk pin with its lower metal held inside the pin
+windows, and that the FIXED trunk wires survive the signal route. What is
+left is lower metal that runs through the windows of neighbouring pins.
+Routing the trunk nets in rounds, each round with only the windows of nets
+whose windows do not overlap left open and the earlier rounds' wires fixed,
+would keep every net in its own windows, and was not tried.
+
+The clk skew passes on the routed database before the ECO (54.9 ps), with
+3.9 ps to spare. The ECO's effect on it, the tree stage changes of section
+5 after routing, and the hold buffers that the ECO adds with them were not
+measured when this record was written, and no make signoff or signoff run
+was made on run 30. The ECO of this build had its route running, with 376
+of the 412 FIXED trunk wires kept; the other 36 trunk nets were on cells
+that its repair changed, so the ECO routes them again with the signal nets.

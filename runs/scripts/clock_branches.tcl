@@ -42,7 +42,24 @@ puts [format "clk sinks %d, earliest %.1f ps, latest %.1f ps, spread %.1f ps" [l
 proc net_length {net} {
     global dbu
     set wire [$net getWire]
-    if {$wire ne "NULL"} { return [format "routed %.1f" [expr {double([$wire getLength]) / $dbu}]] }
+    if {$wire ne "NULL"} {
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set step  [odb::dbWirePathShape]
+        set total 0
+        set low 0
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} continue
+                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                incr total $length
+                if {[[$shape getTechLayer] getName] ni {M6 M7}} { incr low $length }
+            }
+        }
+        return [format "routed %.1f (%.1f below M6)" [expr {double($total) / $dbu}] [expr {double($low) / $dbu}]]
+    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -64,12 +81,12 @@ proc branch {sink} {
         set fanout [llength [get_pins -of_objects $net -filter "direction==input"]]
         set arrival [get_property $pin arrival_max_rise]
         if {$driver eq ""} {
-            set rows [linsert $rows 0 [format "    %-52s %-22s fanout %4d  %-14s at %7.1f" "port" [get_full_name [get_ports -of_objects $net]] $fanout [net_length $dbnet] $arrival]]
+            set rows [linsert $rows 0 [format "    %-52s %-22s fanout %4d  %-30s at %7.1f" "port" [get_full_name [get_ports -of_objects $net]] $fanout [net_length $dbnet] $arrival]]
             break
         }
         set cell [$driver instance]
         set location [[sta::sta_to_db_inst $cell] getLocation]
-        set rows [linsert $rows 0 [format "    %-52s %-22s fanout %4d  %-14s at %7.1f  cell (%.1f, %.1f)" [get_full_name $cell] \
+        set rows [linsert $rows 0 [format "    %-52s %-22s fanout %4d  %-30s at %7.1f  cell (%.1f, %.1f)" [get_full_name $cell] \
             [get_property $cell ref_name] $fanout [net_length $dbnet] $arrival \
             [expr {double([lindex $location 0]) / $::dbu}] [expr {double([lindex $location 1]) / $::dbu}]]]
         set pin [get_pins -quiet -of_objects $cell -filter "direction==input && (lib_pin_name==A || lib_pin_name==CLK)"]

@@ -76,17 +76,21 @@ on them yet, so the table still gives run 29's figures.
 
 ## Open
 
-- clk skew is 85.8 ps at SS_aged against 58.8 ps (runs 25 and 29), from the latest MSHR line registers
+- clk skew is 85.8 ps at SS_aged against 58.8 ps in the signed-off run 29, from the latest MSHR line registers
   (u_miss.g_mshr[0]) to the earliest registers of u_miss.response_data. Attempts: run 14 (SRAM clock pins in
-  the ECO), run 17 (tree and hold), run 21 (leaf buffers moved to their registers, which removed the clock
-  transition misses but not the spread between branches).
-- Clock nets above the leaves carry short runs below M6 (305 of 412 in runs 25 and 29). Attempts: run 13
-  (layer range), run 18 (trunk routed and fixed ahead of the signals) and run 28. Run 28 routed the trunk
-  nets alone with every M6 track that a supply via stack blocks taken away, and still 326 of 412 failed, so
-  the stacks are not the main cause. Most of the lower metal lies within a few um of the tree cells' pins,
-  where the detailed router reaches the M1 pins and joins nearby pins on M2 to M5. Held to M6 and M7, the
-  router found no path to the pins of 78 to 112 nets, with DRT-0255 (runs/28_trunk_rail_strips.rst). Trunk wiring
-  drawn by the flow itself, with a stack to M6 at each tree cell pin, was not written.
+  the ECO), run 17 (tree and hold), run 21 (leaf buffers moved to their registers) and run 30. On run 30's
+  routed database before its ECO, with the trunks routed inside their pin windows, make clock-tree reads
+  54.9 ps at SS_aged (runs/30_trunk_pin_windows.rst, section 5). The tree stage now gives a register on a
+  branch net a leaf buffer of its own and keeps a balance buffer only where it brings the branch nearer the
+  mean. Both were run at the tree stage only, and no make signoff run has measured the skew with them.
+- Clock nets above the leaves carry metal below M6 away from their pins: 305 of 412 in run 29, 223 of 412 in
+  run 30. Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals), run 28 (rail
+  strips, router held to M6 and M7) and run 30. Run 30 found that no shape blocks a straight stack at any
+  failing pin, so a pin needs some planar metal near it. It routes the trunk nets in a session of their own
+  with M2 to M5 obstructed outside the 0.5 um pin windows, keeps them FIXED through global route, detailed
+  route and the ECO, and leaves 223 nets whose M4 and M5 run through the overlapping windows of other tree
+  cell pins. Cutting the overlapping windows apart (variant H2) did not converge. Routing the trunk nets in
+  rounds whose windows do not overlap was not tried.
 - The ECO routes every signal wire again by default. The incremental route (ECO_ROUTE=incremental) met
   729,052 markers in run 24 because the session's extraction drops the router's patches from every kept wire;
   it now reads the routed input's SPEF instead. On the repair of run 25 it went from 20,507 markers after its
@@ -110,7 +114,12 @@ exit criteria that the project's own checks judge: clk skew at SS_aged (85.8 ps 
 clock trunk on M6 and M7 (305 of 412 nets). Both are listed under Open and in signoff/pending, so release
 1.0 is not signed off against its exit criteria. The views of run 29 were built and read back by its make
 signoff, and views-check passes. The hand-off is the ECO's final database of run 29
-(runs/29_release_signoff.rst).
+(runs/29_release_signoff.rst). Release 1.0 is rebuilt from commit 90bd019.
+
+Release 1.1 is in preparation and has no full run yet. Since 1.0 the clock trunk nets are routed inside their
+pin windows in a session of their own and kept FIXED up to the final database, the ECO reads the route
+stage's SPEF instead of extracting in its session, and the tree stage adds a leaf buffer to a register left on
+a branch net and keeps a balance buffer only where it helps (runs/30_trunk_pin_windows.rst).
 
 The views are built by `make views` from the final database and read back by `make views-check`. They are
 listed in the following table.
