@@ -299,8 +299,10 @@ estimate_parasitics -placement
 summary second
 
 # changed cells
-# A net that a new, resized, moved or pin-swapped cell is on, now or as
-# routed, or that a removed cell was on, has changed.
+# A net that a new, resized or moved cell is on, now or as routed, or that a
+# removed cell was on, has changed. On a cell that kept its master and place,
+# only the nets of pins that changed net have changed. A repair buffer on a
+# clock gate's other input took the gate's trunk nets with it in run 30.
 set changed {}
 set names {}
 foreach inst [$block getInsts] {
@@ -308,6 +310,12 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set present $name 1
     if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
+    if {[dict exists $routed $name] && [lrange [dict get $routed $name] 0 2] eq [lrange $now 0 2]} {
+        foreach before [lindex [dict get $routed $name] 3] after [lindex $now 3] {
+            if {$before ne $after} { lappend names $before $after }
+        }
+        continue
+    }
     lappend names {*}[lindex $now 3]
     if {[dict exists $routed $name]} { lappend names {*}[lindex [dict get $routed $name] 3] }
 }
@@ -331,10 +339,13 @@ puts "eco: [dict size $changed] nets changed"
 # this ECO, the incremental route reported 729,052 violations at 30% of its
 # first iteration at 29.7 GB and was stopped
 # (runs/24_incremental_eco_port_repeaters.rst), so it is not the default.
+# A net keeps its wire type when its wire is destroyed, and the detailed
+# router leaves a FIXED net without a wire unrouted (36 trunk nets in run 30).
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0 }
     odb::dbWire_destroy $wire
+    $net setWireType ROUTED
     return 1
 }
 # The clock trunk wires that the global route stage drew on M6 and M7

@@ -165,6 +165,46 @@ The trunk count on the routed database equals the trunk session's (223
 nets, 40,377 shapes checked), so the signal route left every FIXED trunk
 wire as it was.
 
+The ECO kept 376 of the 412 trunk wires and took the other 36 as changed.
+None of their cells moved or changed master. The three that were read are
+each on a clock gate whose other input moved to a new net (net37881 became
+net42182, a repair buffer), and the ECO counted every net of a cell whose
+pin nets differ as changed. Their
+wires were destroyed, but the nets kept the wire type FIXED, and the
+detailed router left them unrouted without a marker. The ECO's final
+database is therefore open on 36 trunk nets, and its own checks read them
+without parasitics:
+
+::
+
+    eco: full route, 62203 signal wires destroyed, 0 kept, 376 FIXED trunk wires kept
+    eco: detailed route attempt 1 ended in 4522 s
+    eco: after   setup WNS   -18.8 ps (11), hold WNS     7.2 ps (0), 2 slew, 0 capacitance
+    eco_vt: after   setup WNS     5.1 ps (0), hold WNS     7.2 ps (0), 1 slew, 0 capacitance
+    check_routing_layers FAIL: 235 clock nets above the leaves off M6 and M7
+    check_clock_tree SS_aged FAIL: clk skew 67.3 ps over 58.8 ps
+    check_hold_ff func FAIL: 36 loaded nets without parasitics, first clkbuf_leaf_10_clk/Y
+
+Of the 235 nets, 36 have no wire and 199 carry lower metal. The skew of
+67.3 ps has its earliest sink (u_miss.g_mshr[10].line_q[1]) behind one of
+the open nets, so it is not a figure of the tree. flow/eco.tcl now counts
+only the nets of the pins that changed on a cell that kept its master and
+place, and sets a net whose wire it destroys back to ROUTED. Neither change
+has been run.
+
+=======================================  ================  ================
+Hold buffers                             Run 29            Run 30
+=======================================  ================  ================
+tree stage, first and second repair      2,457 + 9         2,457 + 9
+ECO, first and second repair             2,356 + 962       2,349 + 1,030
+=======================================  ================  ================
+
+The ECO's view reads setup 18.8 ps worse after its route than run 29's
+(+10.0 ps), and eco_vt ends at +5.1 ps with one pin over the slew limit
+(wire41845/A, 103.2 ps). Whether that comes from the ECO now reading the
+route stage's SPEF, from the different route, or from the open nets was
+not read.
+
 5 Clock skew
 ------------
 
@@ -240,19 +280,18 @@ hold WNS at FF with the clock derate        +4.5 ps       +4.5 ps      +4.3 ps
 6 Result and not run
 --------------------
 
-The trunk layer rule is still missed, at 223 of 412 nets against 305, and
-stays in signoff/pending. This is its fourth attempt. Run 30 shows that the
-router can reach every trunk pin with its lower metal held inside the pin
-windows, and that the FIXED trunk wires survive the signal route. What is
-left is lower metal that runs through the windows of neighbouring pins.
-Routing the trunk nets in rounds, each round with only the windows of nets
-whose windows do not overlap left open and the earlier rounds' wires fixed,
-would keep every net in its own windows, and was not tried.
+The trunk layer rule is still missed. Its best figure is 199 of 412 nets
+with lower metal on the 376 nets that the ECO kept (223 of 412 on the
+routed database before the ECO), against 305 in run 29. This is its fourth
+attempt. Run 30 shows that the router can reach every trunk pin with its
+lower metal held inside the pin windows, and that the FIXED trunk wires
+survive the signal route. What is left is lower metal that runs through
+the windows of neighbouring pins. Routing the trunk nets in rounds, each
+round with only the windows of nets whose windows do not overlap left open
+and the earlier rounds' wires fixed, would keep every net in its own
+windows, and was not tried.
 
 The clk skew passes on the routed database before the ECO (54.9 ps), with
-3.9 ps to spare. The ECO's effect on it, the tree stage changes of section
-5 after routing, and the hold buffers that the ECO adds with them were not
-measured when this record was written, and no make signoff or signoff run
-was made on run 30. The ECO of this build had its route running, with 376
-of the 412 FIXED trunk wires kept; the other 36 trunk nets were on cells
-that its repair changed, so the ECO routes them again with the signal nets.
+3.9 ps to spare. It was not measured on a closed ECO result, and the tree
+stage changes of section 5 were not routed. No make signoff and no signoff
+run was made on run 30, so signoff/pending keeps both rows.

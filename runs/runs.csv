@@ -70,3 +70,4 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 29,90bd019 (PEB 14),ECO and sign-off (extracted),67023,+10.0,0.00,+4.5 (FF),,0,31437,29_release_signoff.rst
 30,2c94b5b + trunk route in pin windows (PEB 14),global route (trunks FIXED),,,,,0,,,30_trunk_pin_windows.rst
 30,2c94b5b + trunk route in pin windows (PEB 14),detailed route (extracted),,+10.8,,-0.2 (ECO view),,0 (router),,30_trunk_pin_windows.rst
+30,2c94b5b + trunk route in pin windows (PEB 14),ECO (36 trunk nets open),66664,+5.1 (ECO view),,+7.2 (ECO view),,0 (router),,30_trunk_pin_windows.rst

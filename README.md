@@ -88,9 +88,13 @@ on them yet, so the table still gives run 29's figures.
   strips, router held to M6 and M7) and run 30. Run 30 found that no shape blocks a straight stack at any
   failing pin, so a pin needs some planar metal near it. It routes the trunk nets in a session of their own
   with M2 to M5 obstructed outside the 0.5 um pin windows, keeps them FIXED through global route, detailed
-  route and the ECO, and leaves 223 nets whose M4 and M5 run through the overlapping windows of other tree
-  cell pins. Cutting the overlapping windows apart (variant H2) did not converge. Routing the trunk nets in
-  rounds whose windows do not overlap was not tried.
+  route, and leaves 223 nets whose M4 and M5 run through the overlapping windows of other tree cell pins.
+  Cutting the overlapping windows apart (variant H2) did not converge. Routing the trunk nets in rounds whose
+  windows do not overlap was not tried.
+- Run 30's ECO took 36 trunk nets as changed because another input of their clock gates moved to a new net,
+  destroyed their wires and left them unrouted, since the nets kept the wire type FIXED. Its final database is
+  open on those nets (routing-layers 235 of 412, hold-ff stops on 36 nets without parasitics). flow/eco.tcl
+  now counts only the nets of changed pins and sets a destroyed net back to ROUTED; this has not been run.
 - The ECO routes every signal wire again by default. The incremental route (ECO_ROUTE=incremental) met
   729,052 markers in run 24 because the session's extraction drops the router's patches from every kept wire;
   it now reads the routed input's SPEF instead. On the repair of run 25 it went from 20,507 markers after its
