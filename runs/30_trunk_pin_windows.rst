@@ -147,7 +147,8 @@ threads, with the trunk wires of section 2. The trunk session was not run
 again for the global route stage after the first two faults of section 3
 were fixed: its wire file was read back, and the 55 lost wires were
 encoded again by hand with flow/post_global_route.tcl before the detailed
-route. No make signoff and no signoff run was made on this build.
+route. No make signoff and no signoff run was made on this build. The
+following table compares the stages with run 29's.
 
 ========================================  ================  ================
 Figure                                    Run 29            Run 30
@@ -158,7 +159,7 @@ detailed route peak memory                25.5 GB           26.3 GB
 routed, extracted (ECO's first line)      setup +25.7 ps,   setup +10.8 ps,
                                           hold -4.2 ps,     hold -0.2 ps,
                                           71 slew pins      63 slew pins
-trunk nets off M6 and M7, routed          305 of 412        223 of 412
+trunk nets off M6 and M7                  305 (after ECO)   223 (before ECO)
 ========================================  ================  ================
 
 The trunk count on the routed database equals the trunk session's (223
