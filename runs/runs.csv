@@ -71,3 +71,6 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 30,2c94b5b + trunk route in pin windows (PEB 14),global route (trunks FIXED),,,,,0,,,30_trunk_pin_windows.rst
 30,2c94b5b + trunk route in pin windows (PEB 14),detailed route (extracted),,+10.8,,-0.2 (ECO view),,0 (router),,30_trunk_pin_windows.rst
 30,2c94b5b + trunk route in pin windows (PEB 14),ECO (36 trunk nets open),66664,+5.1 (ECO view),,+7.2 (ECO view),,0 (router),,30_trunk_pin_windows.rst
+31,c598abb (PEB 14),detailed route (extracted),,+7.9,,+1.9 (ECO view),0,0 (router),,31_release_signoff.rst
+31,c598abb (PEB 14),ECO and sign-off (extracted),66340,+5.4,0.00,-0.6 (FF),,1 short,31437,31_release_signoff.rst
+32,c598abb trunk rounds on run 30's tree input,trunk route (rounds 0 to 6 of 14),,,,,,1 (round 6),,32_trunk_rounds.rst
