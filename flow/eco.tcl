@@ -294,6 +294,28 @@ estimate_parasitics -placement
 summary estimated
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# hold at FF with the clock derate
+# The session reads the constraints in the slow role, so its FF view has no
+# fast-corner clock derate (launch 0.92, capture 1.08), and HOLD_SLACK_MARGIN
+# stands in for it. In run 31 the cm_rsp input ports, whose budgets follow
+# the tree from a register 38 ps earlier than the registers that capture
+# them, missed hold at FF by 0.6 ps in the sign-off while this view read
+# +15.2 ps. As in the clock tree stage, the constraints are read again in the
+# fast role, which puts the derate on SS_aged too (pessimistic for hold and
+# for the repair's setup guard), and hold is repaired to HOLD_DERATE_MARGIN.
+# unset_timing_derate clears the clock derate before the slow role's
+# constraints are read back.
+set ::env(SIGNOFF_ROLE) fast
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+puts [format "eco: hold WNS %.1f ps at FF with the clock derate" [worst_slack -min]]
+repair_timing -hold -hold_margin $::env(HOLD_DERATE_MARGIN) -verbose
+puts [format "eco: hold WNS %.1f ps at FF with the clock derate after repair" [worst_slack -min]]
+unset ::env(SIGNOFF_ROLE)
+unset_timing_derate
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 legalize_repair
 estimate_parasitics -placement
 summary second

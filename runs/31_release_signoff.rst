@@ -160,8 +160,9 @@ margin covers. In run 29 these registers were the earliest of the tree and
 the paths had room. The tree stage's second hold repair applies the
 derate, and the ECO has no such pass.
 
-Fixes that follow, not run: a hold pass in flow/eco.tcl with the fast
-clock derate, as in the tree stage; and, in the trunk session, M2
-obstructions over the signal pins of the kept neighbour cells, or a check
-after each detailed route for overlaps between FIXED trunk wires and other
-nets' shapes with a reroute of the trunk net concerned.
+Fixes that follow: a hold pass in flow/eco.tcl with the fast clock derate,
+as in the tree stage; and, in the trunk session, M2 obstructions over the
+signal pins that no trunk net reaches, or a check after each detailed route
+for overlaps between FIXED trunk wires and other nets' shapes with a
+reroute of the trunk net concerned. Run 33 (runs/33_short_and_hold_fixes.rst)
+tried the first two by hand.

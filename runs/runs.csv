@@ -74,3 +74,4 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 31,c598abb (PEB 14),detailed route (extracted),,+7.9,,+1.9 (ECO view),0,0 (router),,31_release_signoff.rst
 31,c598abb (PEB 14),ECO and sign-off (extracted),66340,+5.4,0.00,-0.6 (FF),,1 short,31437,31_release_signoff.rst
 32,c598abb trunk rounds on run 30's tree input,trunk route (rounds 0 to 6 of 14),,,,,,1 (round 6),,32_trunk_rounds.rst
+33,2bccf76 trunk session with M2 guards on run 31's input,trunk route (stopped after 5 iterations),,,,,,406 (router),,33_short_and_hold_fixes.rst

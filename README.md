@@ -33,8 +33,9 @@ failures come from two faults:
 - Hold at FF misses by 0.6 ps from the input port cm_rsp_data[91] to u_miss.response_data[91]. The ECO
   repairs hold at FF without the fast-corner clock derate.
 
-Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5. The fixes
-have not been run.
+Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5. After
+run 31, flow/eco.tcl repairs hold once more with the fast clock derate, which has not been run in the flow;
+a fix for the short was tried in the trunk session and did not converge (runs/33_short_and_hold_fixes.rst).
 
 Of the exit criteria, the clk skew is now met: make clock-tree reads 44.7 ps at SS_aged and 27.1 ps at FF
 against 58.8 ps (85.8 ps at SS_aged in release 1.0). The clock trunk rule is not: make routing-layers finds
@@ -84,14 +85,16 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
 - Release 1.1 fails sign-off on one short between a signal net and a FIXED clock trunk wire (routing, lvs).
   The trunk session keeps the cells next to the tree cells but not their nets, so it may run M2 over a
   neighbour's pin; the detailed router then reaches that pin with a via over the trunk wire and reports no
-  marker. The route stage's database holds the same short. Fixes not yet run: M2 obstructions over the
-  signal pins of the neighbour cells in the trunk session, or a check after each detailed route for overlaps
+  marker. The route stage's database holds the same short. M2 obstructed over every signal pin on no trunk
+  net in the trunk session kept the trunk route from converging (406 markers after 5 iterations, run 33), and
+  the flow was left as it was. Not tried: a narrower guard, or a check after each detailed route for overlaps
   between FIXED trunk wires and other nets, with a reroute of the trunk net.
 - Release 1.1 misses hold at FF by 0.6 ps in the sign-off (slack) and by up to 1.5 ps in make hold-ff, on
   cm_rsp input ports into u_miss.response_data and response_valid. Their budgets follow the tree from a
   register 38 ps earlier than the capturing ones. The ECO reads the SDC once with the slow role, so its hold
-  repair at FF has no fast-corner clock derate and relies on a margin of 17 ps, which these paths exceed. Fix
-  not yet run: a hold pass in the ECO with the fast clock derate, as in the clock tree stage.
+  repair at FF has no fast-corner clock derate and relies on a margin of 17 ps, which these paths exceed. In
+  the fast role the ECO's session finds the endpoint at -1.24 ps (run 33). flow/eco.tcl now repairs hold once
+  more in that role, as the clock tree stage does; this has not been run.
 - Clock nets above the leaves carry metal below M6 away from their pins: 305 of 412 in run 29, 245 of 410 in
   run 31. Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals), run 28 (rail
   strips, router held to M6 and M7), run 30 (M2 to M5 obstructed outside the 0.5 um pin windows in the trunk
@@ -204,7 +207,7 @@ also needs rumur (Debian package `rumur`).
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make slvt-share` | SLVT share of a database (SLVT_DB) against 28% |
 | `make final` | clock tree, global and detailed routing, fill and GDS |
-| `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold, then slew and hold again on placement estimates of the legalized cells), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps and on drivers of pins over the slew limit, fill and GDS |
+| `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold, then slew and hold again on placement estimates of the legalized cells, and hold once more with the fast-corner clock derate), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps and on drivers of pins over the slew limit, fill and GDS |
 | `make signoff` | every stage up to the ECO, the hand-off views, `signoff run` on the ECO's database, the own checks and `make views-check`; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make own-checks` | reset-xcheck, slvt-share, hold-ff, routing-layers, clock-tree and scan-sim |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS_aged and FF, netlists, SPEF and the SDC of each mode |
