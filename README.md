@@ -33,7 +33,8 @@ failures come from two faults:
 - Hold at FF misses by 0.6 ps from the input port cm_rsp_data[91] to u_miss.response_data[91]. The ECO
   repairs hold at FF without the fast-corner clock derate.
 
-Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5. After
+Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5; with those
+rows a sign-off run on the same build reads SIGNOFF OPEN, which is not a sign-off. After
 run 31, flow/eco.tcl repairs hold once more with the fast clock derate, which has not been run in the flow;
 a fix for the short was tried in the trunk session and did not converge (runs/33_short_and_hold_fixes.rst).
 
