@@ -23,8 +23,23 @@ The slow role reads +15.19 ps, the ECO's own figure, where the sign-off
 read -0.6 ps. In the fast role the session finds the same endpoint, at
 -1.24 ps. flow/eco.tcl now reads the constraints in the fast role after its
 second hold repair, repairs hold to HOLD_DERATE_MARGIN (5 ps), as the clock
-tree stage does, and reads them back in the slow role. That repair has not
-been run.
+tree stage does, and reads them back in the slow role.
+
+flow/eco.tcl of commit 23be795 was then run by hand on run 31's route stage
+database at 6 threads, up to its global route:
+
+::
+
+    eco: estimated setup WNS   -56.4 ps (4), hold WNS   -14.3 ps (48), 14 slew, 0 capacitance
+    eco: hold WNS 3.4 ps at FF with the clock derate
+    eco: hold WNS 5.0 ps at FF with the clock derate after repair
+    eco: second  setup WNS   -55.6 ps (5), hold WNS    17.0 ps (0), 2 slew, 0 capacitance
+    eco: 7442 nets changed
+
+The pass runs, and on placement estimates it reads +3.4 ps where the
+extracted view read -1.24 ps. It changed 127 more nets than run 31's ECO
+(7,315). Whether the routed result meets hold at FF in the sign-off was not
+read: no routed result of this trial was signed off.
 
 The slow role read a second time gives 9.14 ps, not 15.19 ps. The first
 read came before the SPEF, the second after it, and the port budgets follow
@@ -56,7 +71,8 @@ its clock pin).
 3 Not run
 ---------
 
-- A make signoff run with the ECO's new hold pass.
+- A make signoff run with the ECO's new hold pass. Its margin of 5 ps on
+  placement estimates may not cover the gap to extraction seen here.
 - A fix for the short that leaves the trunk route free: a narrower guard,
   or a check after each detailed route for overlaps between FIXED trunk
   wires and other nets' shapes, with a reroute of the trunk net concerned.

@@ -35,7 +35,7 @@ failures come from two faults:
 
 Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5; with those
 rows a sign-off run on the same build reads SIGNOFF OPEN, which is not a sign-off. After
-run 31, flow/eco.tcl repairs hold once more with the fast clock derate, which has not been run in the flow;
+run 31, flow/eco.tcl repairs hold once more with the fast clock derate, which has not been signed off;
 a fix for the short was tried in the trunk session and did not converge (runs/33_short_and_hold_fixes.rst).
 
 Of the exit criteria, the clk skew is now met: make clock-tree reads 44.7 ps at SS_aged and 27.1 ps at FF
@@ -95,7 +95,8 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
   register 38 ps earlier than the capturing ones. The ECO reads the SDC once with the slow role, so its hold
   repair at FF has no fast-corner clock derate and relies on a margin of 17 ps, which these paths exceed. In
   the fast role the ECO's session finds the endpoint at -1.24 ps (run 33). flow/eco.tcl now repairs hold once
-  more in that role, as the clock tree stage does; this has not been run.
+  more in that role, as the clock tree stage does. In a trial up to the ECO's route it read +3.4 ps on placement
+  estimates and repaired to +5.0 ps; no routed result of it was signed off.
 - Clock nets above the leaves carry metal below M6 away from their pins: 305 of 412 in run 29, 245 of 410 in
   run 31. Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals), run 28 (rail
   strips, router held to M6 and M7), run 30 (M2 to M5 obstructed outside the 0.5 um pin windows in the trunk
