@@ -31,6 +31,135 @@ set block [ord::get_db_block]
 source [file join [file dirname $this_script] trunk_wires.tcl]
 
 # =============================================================================
+# Trunk M2 over signal pins
+# =============================================================================
+# The trunk shapes that reach M2: M2 wires and the vias with an M2 layer,
+# each as its box, with the net it belongs to.
+proc trunk_m2_shapes {trunks} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set shapes {}
+    foreach net $trunks {
+        if {[$net getWire] eq "NULL"} continue
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+                } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+                    continue
+                }
+                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
+            }
+        }
+    }
+    return $shapes
+}
+
+# M1 shapes of a cell's pin in block coordinates. Standard cells stand in
+# R0, MX, MY or R180 about their origin.
+proc pin_m1_rects {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] ox oy
+    set orient [$inst getOrient]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            switch $orient {
+                R0   { lappend rects [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+                MX   { lappend rects [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
+                MY   { lappend rects [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
+                R180 { lappend rects [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
+                default { utl::error FLW 920 "clock_route: [$inst getName] stands in $orient" }
+            }
+        }
+    }
+    return $rects
+}
+
+# Obstructs M2 over each signal pin (a pin on no net in the scratch block,
+# not a supply) whose M1 shapes a trunk M2 shape overlaps, destroys the wire
+# of each trunk net that reaches within M2 spacing of the new obstructions,
+# and routes those nets again. Repeats until no such pin is left, at most
+# three times, and warns of the pins left; returns the number of reroutes.
+proc trunk_pin_guard {block trunks} {
+    set m2      [[ord::get_db_tech] findLayer M2]
+    set spacing [$m2 getSpacing]
+    set bin     2000
+    set guarded {}
+    for {set pass 0} {1} {incr pass} {
+        set grid {}
+        foreach shape [trunk_m2_shapes $trunks] {
+            lassign $shape x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    dict lappend grid "$bx $by" $shape
+                }
+            }
+        }
+        set guards {}
+        set reroute {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set key "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[dict exists $guarded $key]} continue
+                set rects [pin_m1_rects $iterm]
+                set hit 0
+                foreach rect $rects {
+                    lassign $rect x0 y0 x1 y1
+                    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+                        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+                            if {![dict exists $grid "$bx $by"]} continue
+                            foreach shape [dict get $grid "$bx $by"] {
+                                lassign $shape a b c d
+                                if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} { set hit 1; break }
+                            }
+                        }
+                    }
+                    if {$hit} break
+                }
+                if {!$hit} continue
+                dict set guarded $key 1
+                lappend guards {*}$rects
+            }
+        }
+        if {![llength $guards]} { return $pass }
+        if {$pass == 3} {
+            utl::warn FLW 921 "clock_route: [llength $guards] M2 shapes of signal pins still under trunk M2 after 3 reroutes"
+            return $pass
+        }
+        foreach rect $guards {
+            lassign $rect x0 y0 x1 y1
+            odb::dbObstruction_create $block $m2 $x0 $y0 $x1 $y1
+            for {set bx [expr {($x0 - $spacing) / $bin}]} {$bx <= ($x1 + $spacing) / $bin} {incr bx} {
+                for {set by [expr {($y0 - $spacing) / $bin}]} {$by <= ($y1 + $spacing) / $bin} {incr by} {
+                    if {![dict exists $grid "$bx $by"]} continue
+                    foreach shape [dict get $grid "$bx $by"] {
+                        lassign $shape a b c d net
+                        if {$a < $x1 + $spacing && $c > $x0 - $spacing && $b < $y1 + $spacing && $d > $y0 - $spacing} {
+                            dict set reroute [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+        dict for {name net} $reroute {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 923 "clock_route: pass [expr {$pass + 1}]: M2 obstructed over [llength $guards] pin shapes, [dict size $reroute] trunk nets routed again"
+        detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $::env(REPORTS_DIR)/5_0_clock_route_drc_[expr {$pass + 1}].rpt
+    }
+}
+
+# =============================================================================
 # Trunk session
 # =============================================================================
 if {$trunk_step} {
@@ -178,6 +307,19 @@ if {$trunk_step} {
     global_route -congestion_iterations 30 -verbose
     detailed_route -droute_end_iter 64 -verbose 1 \
         -output_drc $::env(REPORTS_DIR)/5_0_clock_route_drc.rpt
+
+    # Signal pins under trunk M2
+    # The scratch block has no signal net, so the router may lay trunk M2
+    # over a neighbour's M1 pin. Where that pin is reached from one M2 track
+    # only, the signal route cannot reach it without a short: run 31's short
+    # at _74550_/A, whose only access track carried the trunk wire of
+    # clock_balance_net_2239146, and which the detailed router did not
+    # report. M2 is obstructed over the M1 shapes of each signal pin that a
+    # trunk shape on M2 overlaps, the trunk nets that reach into those
+    # obstructions lose their wire, and the router routes them again.
+    # Obstructing every signal pin in advance did not converge (run 33).
+    set passes [trunk_pin_guard $block $trunks]
+    utl::info FLW 922 "clock_route: signal pins under trunk M2 cleared in $passes reroute passes"
 
     write_db $trunk_db
 
