@@ -162,7 +162,7 @@ do-global-route:
 # Detailed route, antenna repair and filler cells
 route: global-route
 	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/global-route flow/route.mk flow/pre_detail_route.tcl \
+	  --inputs $(STAMPS)/global-route flow/route.mk flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_shorts.tcl flow/global_route.tcl \
 	  --outputs $(RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-route
 
 do-route:
@@ -199,7 +199,7 @@ MACRO_HALO_X := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config
 
 eco: final
 	@$(STAGE) eco --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/final flow/eco.tcl flow/trunk_wires.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
+	  --inputs $(STAMPS)/final flow/eco.tcl flow/trunk_wires.tcl flow/trunk_shorts.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
 	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
 
 do-eco:

@@ -446,6 +446,12 @@ for {set attempt 1} {1} {incr attempt} {
     destroy_wire $net
     dict set changed [$net getName] $net
 }
+# A kept FIXED trunk wire can lie on the only access of a pin that the repair
+# moved or added, and the router reports no marker for it (trunk_shorts.tcl).
+source $::env(PROJECT)/flow/trunk_shorts.tcl
+set rerouted [trunk_shorts_repair $block -output_drc $::env(FLOW_REPORTS)/eco_route_drc_trunk_shorts.rpt -droute_end_iter 64 -verbose 1]
+puts "eco: $rerouted trunk nets short to signal wiring routed again"
+
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# trunk_shorts.tcl
+# Signal wiring on a FIXED trunk wire, found and routed again
+# -----------------------------------------------------------------------------
+
+# The trunk session routes the trunk nets in a scratch block without the
+# signal nets, so a trunk wire can lie on the only access of a signal pin. In
+# run 31 the M2 wire of clock_balance_net_2239146 lay on the one M2 track that
+# reaches _74550_/A. The detailed router put the signal via on it and reported
+# no marker; the sign-off found the short. M2 obstructed over such pins in
+# the trunk session did not move the trunk wires (run 34). After a detailed
+# route, each FIXED trunk net with a shape that overlaps another net's shape
+# on the same layer therefore loses its wire, the global router gives it
+# guides, and the detailed router routes it again as an ordinary net, round
+# the signal wiring that is now in place.
+
+# Shapes of a net's wire as {layer xmin ymin xmax ymax}; a via gives one
+# shape for each of its layers.
+proc wire_layer_shapes {net} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set shapes {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            if {$via eq "NULL"} { utl::error FLW 925 "trunk_shorts: [$net getName] has a via of no kind" }
+            # The shape's box is the union of the via's boxes, which stand
+            # about the via's origin.
+            set ux0 {}
+            set uy0 {}
+            foreach box [$via getBoxes] {
+                if {$ux0 eq "" || [$box xMin] < $ux0} { set ux0 [$box xMin] }
+                if {$uy0 eq "" || [$box yMin] < $uy0} { set uy0 [$box yMin] }
+            }
+            set ox [expr {[$shape xMin] - $ux0}]
+            set oy [expr {[$shape yMin] - $uy0}]
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                lappend shapes [list [$layer getName] [expr {$ox + [$box xMin]}] [expr {$oy + [$box yMin]}] \
+                                    [expr {$ox + [$box xMax]}] [expr {$oy + [$box yMax]}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# FIXED trunk nets whose shapes overlap a shape of another net on the same
+# layer: a dict of trunk net name to the names of the nets it shorts to.
+proc trunk_shorts_find {block} {
+    set bin 2000
+    set grid {}
+    set trunks 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} continue
+        incr trunks
+        foreach shape [wire_layer_shapes $net] {
+            lassign $shape layer x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    dict lappend grid "$layer $bx $by" [list $x0 $y0 $x1 $y1 [$net getName]]
+                }
+            }
+        }
+    }
+    if {!$trunks} { utl::error FLW 927 "trunk_shorts: no FIXED trunk net in the block" }
+    set shorts {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] eq "FIXED"} continue
+        foreach shape [wire_layer_shapes $net] {
+            lassign $shape layer x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    if {![dict exists $grid "$layer $bx $by"]} continue
+                    foreach trunk [dict get $grid "$layer $bx $by"] {
+                        lassign $trunk a b c d name
+                        if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+                            dict set shorts $name [$net getName] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $shorts
+}
+
+# Finds the shorts, routes the trunk nets in them again, and repeats up to
+# twice. Returns the number of trunk nets routed again; warns of any short
+# left, which the sign-off then reports.
+proc trunk_shorts_repair {block args} {
+    set rerouted 0
+    for {set pass 1} {1} {incr pass} {
+        set start  [clock seconds]
+        set shorts [trunk_shorts_find $block]
+        utl::info FLW 928 "trunk_shorts: pass $pass: [dict size $shorts] FIXED trunk nets short to other nets, found in [expr {[clock seconds] - $start}] s"
+        if {![dict size $shorts]} { return $rerouted }
+        dict for {name others} $shorts {
+            utl::info FLW 929 "trunk_shorts: $name short to [join [dict keys $others] {, }]"
+        }
+        if {$pass > 2} {
+            utl::warn FLW 930 "trunk_shorts: [dict size $shorts] trunk nets still short after 2 reroutes"
+            return $rerouted
+        }
+        global_route -start_incremental
+        dict for {name others} $shorts {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        global_route -end_incremental -allow_congestion
+        detailed_route {*}$args
+        incr rerouted [dict size $shorts]
+    }
+}
