@@ -110,12 +110,22 @@ proc trunk_shorts_repair {block args} {
             utl::warn FLW 930 "trunk_shorts: [dict size $shorts] trunk nets still short after 2 reroutes"
             return $rerouted
         }
+        # The router writes back no wire for a net whose wire type is
+        # FIXED (a trial left the net without one), so the net is made
+        # ROUTED.
         global_route -start_incremental
         dict for {name others} $shorts {
-            odb::dbWire_destroy [[$block findNet $name] getWire]
+            set net [$block findNet $name]
+            odb::dbWire_destroy [$net getWire]
+            $net setWireType ROUTED
         }
         global_route -end_incremental -allow_congestion
         detailed_route {*}$args
+        dict for {name others} $shorts {
+            if {[[$block findNet $name] getWire] eq "NULL"} {
+                utl::error FLW 932 "trunk_shorts: $name has no wire after the route"
+            }
+        }
         incr rerouted [dict size $shorts]
     }
 }
