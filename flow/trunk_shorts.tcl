@@ -93,6 +93,36 @@ proc trunk_shorts_find {block} {
     return $shorts
 }
 
+# Guides for a net over the box of its pins and ports, one gcell beyond it on each
+# side, on M1 to M4, on the gcell grid.
+proc trunk_guides {block net} {
+    set grid  [$block getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set xstep [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set ystep [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set die   [$block getDieArea]
+    set x0 {}; set y0 {}; set x1 {}; set y1 {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+        if {$y0 eq "" || [$box yMin] < $y0} { set y0 [$box yMin] }
+        if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+        if {$y1 eq "" || [$box yMax] > $y1} { set y1 [$box yMax] }
+    }
+    if {$x0 eq ""} { utl::error FLW 933 "trunk_shorts: [$net getName] has no pin" }
+    set gx0 [expr {max([$die xMin], [lindex $xs 0] + (($x0 - [lindex $xs 0]) / $xstep - 1) * $xstep)}]
+    set gy0 [expr {max([$die yMin], [lindex $ys 0] + (($y0 - [lindex $ys 0]) / $ystep - 1) * $ystep)}]
+    set gx1 [expr {min([$die xMax], [lindex $xs 0] + (($x1 - [lindex $xs 0]) / $xstep + 2) * $xstep)}]
+    set gy1 [expr {min([$die yMax], [lindex $ys 0] + (($y1 - [lindex $ys 0]) / $ystep + 2) * $ystep)}]
+    set box [odb::Rect]
+    $box init $gx0 $gy0 $gx1 $gy1
+    foreach name {M1 M2 M3 M4} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+}
+
 # Finds the shorts, routes the trunk nets in them again, and repeats up to
 # twice. Returns the number of trunk nets routed again; warns of any short
 # left, which the sign-off then reports.
@@ -110,16 +140,17 @@ proc trunk_shorts_repair {block args} {
             utl::warn FLW 930 "trunk_shorts: [dict size $shorts] trunk nets still short after 2 reroutes"
             return $rerouted
         }
-        # The router writes back no wire for a net whose wire type is
-        # FIXED (a trial left the net without one), so the net is made
-        # ROUTED.
-        global_route -start_incremental
+        # In two trials on run 31's route the incremental global router gave
+        # such a net no guides (it skips the FIXED nets it starts with), and
+        # the detailed router routes no net without guides, so the net was
+        # left with no wire. Each net is made ROUTED and gets guides on M1 to
+        # M4 over its pins, one gcell beyond them on each side.
         dict for {name others} $shorts {
             set net [$block findNet $name]
             odb::dbWire_destroy [$net getWire]
             $net setWireType ROUTED
+            trunk_guides $block $net
         }
-        global_route -end_incremental -allow_congestion
         detailed_route {*}$args
         dict for {name others} $shorts {
             if {[[$block findNet $name] getWire] eq "NULL"} {
