@@ -59,13 +59,36 @@ the pin windows. Wider guards over every signal pin did not converge
 The trunk session took 67 min in place of 20, for no change at the pin
 that failed. The change was taken out of flow/clock_route.tcl.
 
-3 What follows
---------------
+3 Repair after the detailed route
+--------------------------------
 
-The short is now repaired where the signal wiring is known: after the
-detailed route of the route stage and of the ECO, flow/trunk_shorts.tcl
-finds each FIXED trunk net with a shape that overlaps another net's shape
-on the same layer, destroys its wire, gives it guides by an incremental
-global route, and lets the detailed router route it again as an ordinary
-net. On run 31's route stage database it finds the one short that the
-sign-off found (clock_balance_net_2239146 to _03836_) in 26 s.
+The short is repaired where the signal wiring is known: after the detailed
+route of the route stage (flow/post_detail_route.tcl) and of the ECO,
+flow/trunk_shorts.tcl finds each FIXED trunk net with a shape that
+overlaps another net's shape on the same layer (via shapes taken layer by
+layer), destroys its wire and routes it again as an ordinary net. On run
+31's route stage database (base/5_2_route.odb with its route.guide) it finds
+the one short that the sign-off found, in 26 s:
+
+::
+
+    [INFO FLW-0928] trunk_shorts: pass 1: 1 FIXED trunk nets short to other nets, found in 26 s
+    [INFO FLW-0929] trunk_shorts: clock_balance_net_2239146 short to _03836_
+
+Three trials of the reroute on that database, at 8 and 6 threads:
+
+- Wire destroyed between global_route -start_incremental and
+  -end_incremental, as the ECO does for changed nets, then detailed_route:
+  13 min, 0 markers, and the second search found no short. Read afterwards,
+  the net had no wire at all: an open in place of the short.
+- The same with the net's wire type set to ROUTED: 16 min 26 s, 0 markers,
+  and the stage's new test stopped it (FLW-0932, no wire after the route).
+  The incremental global router gave the net no guides, and the detailed
+  router routes no net without guides.
+- The net gets its own guides on M1 to M4 over its pins, one gcell beyond
+  them on each side, and no global route: the detailed router routed it (3
+  markers after its first iteration, 17 min 11 s). The trial was stopped in
+  its second iteration to free memory for run 35's detailed route; its end
+  was not read.
+
+The flow has the third form (commit 2500de6). Run 35 is its first full run.

@@ -35,8 +35,12 @@ failures come from two faults:
 
 Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5; with those
 rows a sign-off run on the same build reads SIGNOFF OPEN, which is not a sign-off. After
-run 31, flow/eco.tcl repairs hold once more with the fast clock derate, which has not been signed off;
-a fix for the short was tried in the trunk session and did not converge (runs/33_short_and_hold_fixes.rst).
+run 31, flow/eco.tcl repairs hold once more with the fast clock derate (commit 23be795), and after each
+detailed route, in the route stage and in the ECO, flow/trunk_shorts.tcl finds FIXED trunk wires that short
+to other nets and routes those trunk nets again as ordinary nets (commit 2500de6). Neither has been signed
+off. Fixes for the short in the trunk session did not work: M2 guards over every signal pin did not converge
+(run 33), and guards over the pins that trunk M2 covers did not move the trunk wires (run 34,
+runs/34_trunk_pin_guard_pass.rst).
 
 Of the exit criteria, the clk skew is now met: make clock-tree reads 44.7 ps at SS_aged and 27.1 ps at FF
 against 58.8 ps (85.8 ps at SS_aged in release 1.0). The clock trunk rule is not: make routing-layers finds
@@ -87,9 +91,12 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
   The trunk session keeps the cells next to the tree cells but not their nets, so it may run M2 over a
   neighbour's pin; the detailed router then reaches that pin with a via over the trunk wire and reports no
   marker. The route stage's database holds the same short. M2 obstructed over every signal pin on no trunk
-  net in the trunk session kept the trunk route from converging (406 markers after 5 iterations, run 33), and
-  the flow was left as it was. Not tried: a narrower guard, or a check after each detailed route for overlaps
-  between FIXED trunk wires and other nets, with a reroute of the trunk net.
+  net in the trunk session kept the trunk route from converging (406 markers after 5 iterations, run 33).
+  Obstructed only over the pins that trunk M2 covers, the router laid the rerouted trunk wires through the
+  narrow obstructions again (194 covered pins against 214, run 34). The flow now looks for overlaps between
+  FIXED trunk wires and other nets after each detailed route and routes each such trunk net again as an
+  ordinary net with guides of its own; on run 31's route it finds the one short in 26 s. No sign-off run
+  of it has been read.
 - Release 1.1 misses hold at FF by 0.6 ps in the sign-off (slack) and by up to 1.5 ps in make hold-ff, on
   cm_rsp input ports into u_miss.response_data and response_valid. Their budgets follow the tree from a
   register 38 ps earlier than the capturing ones. The ECO reads the SDC once with the slow role, so its hold
