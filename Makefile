@@ -162,11 +162,14 @@ do-global-route:
 # Detailed route, antenna repair and filler cells
 route: global-route
 	@$(STAGE) route --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/global-route flow/route.mk flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_shorts.tcl flow/global_route.tcl \
+	  --inputs $(STAMPS)/global-route flow/route.mk flow/pre_detail_route.tcl flow/trunk_shorts_route.tcl flow/trunk_shorts.tcl flow/global_route.tcl \
 	  --outputs $(RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-route
 
 do-route:
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route
+	env TRUNK_SHORTS_DB=$(RESULTS)/5_2_route.odb TRUNK_SHORTS_GUIDES=$(RESULTS)/route.guide \
+	  TRUNK_SHORTS_DRC=$(REPORTS)/5_route_drc_trunk_shorts.rpt $(OPENROAD_RUN) flow/trunk_shorts_route.tcl
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # =============================================================================
 # Final database and GDS
@@ -199,7 +202,7 @@ MACRO_HALO_X := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config
 
 eco: final
 	@$(STAGE) eco --text '$(ORFS_SETTINGS)' \
-	  --inputs $(STAMPS)/final flow/eco.tcl flow/trunk_wires.tcl flow/trunk_shorts.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
+	  --inputs $(STAMPS)/final flow/eco.tcl flow/trunk_wires.tcl flow/trunk_shorts.tcl flow/trunk_shorts_route.tcl flow/eco_vt.tcl flow/set_rc.tcl flow/config.mk constraints/func.sdc \
 	  --outputs $(RESULTS_ECO)/6_final.odb $(RESULTS_ECO)/6_final.gds -- $(MAKE) --no-print-directory do-eco
 
 do-eco:
@@ -207,6 +210,8 @@ do-eco:
 	  SCAN_PORTS_FREE=1 HOLD_SLACK_MARGIN=17 HOLD_DERATE_MARGIN=5 RCX_RULES=$(RCX_RULES) MACRO_ROWS_HALO_X=$(MACRO_HALO_X) \
 	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) flow/eco.tcl
+	env TRUNK_SHORTS_DB=$(RESULTS_ECO)/5_route.odb TRUNK_SHORTS_GUIDES=$(RESULTS_ECO)/5_route.guide \
+	  TRUNK_SHORTS_DRC=$(REPORTS)/eco_route_drc_trunk_shorts.rpt $(OPENROAD_RUN) flow/trunk_shorts_route.tcl
 	env ECO_OUTPUT=$(RESULTS_ECO)/5_route.odb FUNC_SDC=$(SDC_FILE) SCAN_PORTS_FREE=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=17 \
 	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) flow/eco_vt.tcl

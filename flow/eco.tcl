@@ -393,6 +393,9 @@ puts "eco: $eco_route route, $destroyed signal wires destroyed, $kept kept, $tru
 # nets again and writes their guides. Congestion left here is the detailed router's to clear, and the sign-off
 # routing check judges the result.
 global_route -end_incremental -allow_congestion
+# The guides, for the trunk short repair after this session
+# (trunk_shorts_route.tcl).
+write_guides [file rootname $::env(ECO_OUTPUT)].guide
 
 set kept_file [file rootname $::env(ECO_OUTPUT)]_trunk_kept.tcl
 set input  [open $trunk_file]
@@ -446,12 +449,6 @@ for {set attempt 1} {1} {incr attempt} {
     destroy_wire $net
     dict set changed [$net getName] $net
 }
-# A kept FIXED trunk wire can lie on the only access of a pin that the repair
-# moved or added, and the router reports no marker for it (trunk_shorts.tcl).
-source $::env(PROJECT)/flow/trunk_shorts.tcl
-set rerouted [trunk_shorts_repair $block -output_drc $::env(FLOW_REPORTS)/eco_route_drc_trunk_shorts.rpt -droute_end_iter 64 -verbose 1]
-puts "eco: $rerouted trunk nets short to signal wiring routed again"
-
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -55,4 +55,3 @@ export SKIP_ANTENNA_REPAIR    = 1
 # =============================================================================
 export SKIP_REPORT_METRICS    = 1
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW)/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL  = $(FLOW)/post_detail_route.tcl

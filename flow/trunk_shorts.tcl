@@ -9,7 +9,7 @@
 # reaches _74550_/A. The detailed router put the signal via on it and reported
 # no marker; the sign-off found the short. M2 obstructed over such pins in
 # the trunk session did not move the trunk wires (run 34). After a detailed
-# route, each FIXED trunk net with a shape that overlaps another net's shape
+# route (trunk_shorts_route.tcl), each FIXED trunk net with a shape that overlaps another net's shape
 # on the same layer therefore loses its wire, the global router gives it
 # guides, and the detailed router routes it again as an ordinary net, round
 # the signal wiring that is now in place.
@@ -123,9 +123,10 @@ proc trunk_guides {block net} {
     }
 }
 
-# Finds the shorts, routes the trunk nets in them again, and repeats up to
-# twice. Returns the number of trunk nets routed again; warns of any short
-# left, which the sign-off then reports.
+# Finds the shorts, routes the trunk nets in them again once, and looks
+# again. Returns the number of trunk nets routed again; warns of any short
+# left, which the sign-off then reports. A second route in the same session
+# would not route a net (trunk_shorts_route.tcl), so there is one.
 proc trunk_shorts_repair {block args} {
     set rerouted 0
     for {set pass 1} {1} {incr pass} {
@@ -136,8 +137,8 @@ proc trunk_shorts_repair {block args} {
         dict for {name others} $shorts {
             utl::info FLW 929 "trunk_shorts: $name short to [join [dict keys $others] {, }]"
         }
-        if {$pass > 2} {
-            utl::warn FLW 930 "trunk_shorts: [dict size $shorts] trunk nets still short after 2 reroutes"
+        if {$pass > 1} {
+            utl::warn FLW 930 "trunk_shorts: [dict size $shorts] trunk nets still short after the reroute"
             return $rerouted
         }
         # In two trials on run 31's route the incremental global router gave
