@@ -63,7 +63,8 @@ that failed. The change was taken out of flow/clock_route.tcl.
 --------------------------------
 
 The short is repaired where the signal wiring is known: after the detailed
-route of the route stage (flow/post_detail_route.tcl) and of the ECO,
+route of the route stage (then a hook, flow/post_detail_route.tcl) and of
+the ECO,
 flow/trunk_shorts.tcl finds each FIXED trunk net with a shape that
 overlaps another net's shape on the same layer (via shapes taken layer by
 layer), destroys its wire and routes it again as an ordinary net. On run
@@ -91,4 +92,6 @@ Three trials of the reroute on that database, at 8 and 6 threads:
   its second iteration to free memory for run 35's detailed route; its end
   was not read.
 
-The flow has the third form (commit 2500de6). Run 35 is its first full run.
+The flow had the third form at commit 2500de6, as a hook in the route
+stage's session. Run 35 stopped there (runs/35_signoff_attempt_route_repair.rst),
+and the repair now runs in a session of its own (run 36).

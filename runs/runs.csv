@@ -75,3 +75,6 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 31,c598abb (PEB 14),ECO and sign-off (extracted),66340,+5.4,0.00,-0.6 (FF),,1 short,31437,31_release_signoff.rst
 32,c598abb trunk rounds on run 30's tree input,trunk route (rounds 0 to 6 of 14),,,,,,1 (round 6),,32_trunk_rounds.rst
 33,2bccf76 trunk session with M2 guards on run 31's input,trunk route (stopped after 5 iterations),,,,,,406 (router),,33_short_and_hold_fixes.rst
+34,b1821b4 trunk session with M2 guards over covered pins on run 31's input,trunk route (3 routes),,,,,,0 (router),,34_trunk_pin_guard_pass.rst
+35,5b0d580 then 2500de6 (PEB 14),detailed route (stopped in the trunk short repair),,,,,,0 (router),,35_signoff_attempt_route_repair.rst
+36,1664307 trunk short repair on run 31's route,detailed route (one trunk net again),,,,,,0 (router),,36_trunk_short_session.rst

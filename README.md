@@ -35,12 +35,15 @@ failures come from two faults:
 
 Both are listed in signoff/pending, with their causes in runs/31_release_signoff.rst, section 5; with those
 rows a sign-off run on the same build reads SIGNOFF OPEN, which is not a sign-off. After
-run 31, flow/eco.tcl repairs hold once more with the fast clock derate (commit 23be795), and after each
-detailed route, in the route stage and in the ECO, flow/trunk_shorts.tcl finds FIXED trunk wires that short
-to other nets and routes those trunk nets again as ordinary nets (commit 2500de6). Neither has been signed
-off. Fixes for the short in the trunk session did not work: M2 guards over every signal pin did not converge
-(run 33), and guards over the pins that trunk M2 covers did not move the trunk wires (run 34,
-runs/34_trunk_pin_guard_pass.rst).
+run 31, flow/eco.tcl repairs hold once more with the fast clock derate (commit 23be795), and after the
+detailed route of the route stage and after the ECO, flow/trunk_shorts_route.tcl, an openroad session of its
+own, finds FIXED trunk wires that short to other nets and routes those trunk nets again as ordinary nets
+(commit 1664307). On run 31's route it removes the short (run 36, runs/36_trunk_short_session.rst). Neither
+change has been signed off: run 35, a make signoff with the repair as a hook inside the route stage's
+session, stopped there, since that session's second detailed route left the net without a wire
+(runs/35_signoff_attempt_route_repair.rst). Fixes in the trunk session did not work: M2 guards over every
+signal pin did not converge (run 33), and guards over the pins that trunk M2 covers did not move the trunk
+wires (run 34).
 
 Of the exit criteria, the clk skew is now met: make clock-tree reads 44.7 ps at SS_aged and 27.1 ps at FF
 against 58.8 ps (85.8 ps at SS_aged in release 1.0). The clock trunk rule is not: make routing-layers finds
@@ -94,9 +97,11 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
   net in the trunk session kept the trunk route from converging (406 markers after 5 iterations, run 33).
   Obstructed only over the pins that trunk M2 covers, the router laid the rerouted trunk wires through the
   narrow obstructions again (194 covered pins against 214, run 34). The flow now looks for overlaps between
-  FIXED trunk wires and other nets after each detailed route and routes each such trunk net again as an
-  ordinary net with guides of its own; on run 31's route it finds the one short in 26 s. No sign-off run
-  of it has been read.
+  FIXED trunk wires and other nets after the route stage's detailed route and after the ECO, in a session of
+  its own, and routes each such trunk net again as an ordinary net with guides of its own. On run 31's route
+  it finds the one short in 25 s and routes the net round it in 25 min with 0 markers (run 36). No sign-off
+  run of it has been read; run 35, with the repair inside the route stage's session, stopped on a net left
+  without a wire.
 - Release 1.1 misses hold at FF by 0.6 ps in the sign-off (slack) and by up to 1.5 ps in make hold-ff, on
   cm_rsp input ports into u_miss.response_data and response_valid. Their budgets follow the tree from a
   register 38 ps earlier than the capturing ones. The ECO reads the SDC once with the slow role, so its hold
@@ -215,7 +220,7 @@ also needs rumur (Debian package `rumur`).
 | `make vectors` | reference-model self-test and the vector files in tests/cases |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make slvt-share` | SLVT share of a database (SLVT_DB) against 28% |
-| `make final` | clock tree, global and detailed routing, fill and GDS |
+| `make final` | clock tree, global and detailed routing (with the trunk short repair), fill and GDS |
 | `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold, then slew and hold again on placement estimates of the legalized cells, and hold once more with the fast-corner clock derate), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps and on drivers of pins over the slew limit, fill and GDS |
 | `make signoff` | every stage up to the ECO, the hand-off views, `signoff run` on the ECO's database, the own checks and `make views-check`; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `make own-checks` | reset-xcheck, slvt-share, hold-ff, routing-layers, clock-tree and scan-sim |
