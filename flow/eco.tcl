@@ -304,6 +304,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # +15.2 ps. As in the clock tree stage, the constraints are read again in the
 # fast role, which puts the derate on SS_aged too (pessimistic for hold and
 # for the repair's setup guard), and hold is repaired to HOLD_DERATE_MARGIN.
+# That margin covers the step from placement estimates to extraction: at 5 ps
+# the extracted fast-role view read -0.11 ps after the route (run 36, on run
+# 31's route), so the ECO passes 10 ps.
 # unset_timing_derate clears the clock derate before the slow role's
 # constraints are read back.
 set ::env(SIGNOFF_ROLE) fast

@@ -107,8 +107,9 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
   register 38 ps earlier than the capturing ones. The ECO reads the SDC once with the slow role, so its hold
   repair at FF has no fast-corner clock derate and relies on a margin of 17 ps, which these paths exceed. In
   the fast role the ECO's session finds the endpoint at -1.24 ps (run 33). flow/eco.tcl now repairs hold once
-  more in that role, as the clock tree stage does. In a trial up to the ECO's route it read +3.4 ps on placement
-  estimates and repaired to +5.0 ps; no routed result of it was signed off.
+  more in that role, as the clock tree stage does. At a margin of 5 ps on placement estimates, the routed and
+  extracted result read -0.11 ps in the fast role (response_data[91] at +0.07 ps; run 36, ECO on run 31's
+  route), so make eco now passes 10 ps, which has not been run. No routed result of either was signed off.
 - Clock nets above the leaves carry metal below M6 away from their pins: 305 of 412 in run 29, 245 of 410 in
   run 31. Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals), run 28 (rail
   strips, router held to M6 and M7), run 30 (M2 to M5 obstructed outside the 0.5 um pin windows in the trunk
