@@ -67,5 +67,17 @@ The fast-role pass moved response_data[91] from -1.24 ps (run 31) to
 less once routed and extracted. make eco now passes HOLD_DERATE_MARGIN=10.
 That value has not been run.
 
-The trunk repair on the ECO's output was still running when this record was
-written.
+The repair session on the ECO's output (8 threads, with the guides that
+flow/eco.tcl now writes):
+
+::
+
+    [INFO FLW-0928] trunk_shorts: pass 1: 1 FIXED trunk nets short to other nets, found in 22 s
+    [INFO FLW-0929] trunk_shorts: clock_balance_net_2239146 short to _03836_
+    detailed route: 3 markers after the first iteration, 0 after the second; 22 min 37 s, peak 25.9 GB
+    [INFO FLW-0928] trunk_shorts: pass 2: 0 FIXED trunk nets short to other nets, found in 22 s
+    [INFO FLW-0931] trunk_shorts_route: 1 trunk nets routed again
+
+The ECO's SPEF, which flow/eco_vt.tcl reads, was extracted before this
+repair, so it holds the old wire of that one net. No sign-off was run on
+the result.

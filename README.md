@@ -38,7 +38,8 @@ rows a sign-off run on the same build reads SIGNOFF OPEN, which is not a sign-of
 run 31, flow/eco.tcl repairs hold once more with the fast clock derate (commit 23be795), and after the
 detailed route of the route stage and after the ECO, flow/trunk_shorts_route.tcl, an openroad session of its
 own, finds FIXED trunk wires that short to other nets and routes those trunk nets again as ordinary nets
-(commit 1664307). On run 31's route it removes the short (run 36, runs/36_trunk_short_session.rst). Neither
+(commit 1664307). On run 31's route, and after an ECO on it, it removes the short (run 36,
+runs/36_trunk_short_session.rst). Neither
 change has been signed off: run 35, a make signoff with the repair as a hook inside the route stage's
 session, stopped there, since that session's second detailed route left the net without a wire
 (runs/35_signoff_attempt_route_repair.rst). Fixes in the trunk session did not work: M2 guards over every
