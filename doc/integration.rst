@@ -277,6 +277,7 @@ conditions.
 
 * A reset pulse lasts at least one cycle of its clock, and both clocks run
   during reset.
+* The clk period must not exceed the hclk period.
 * hresetn is released on an hclk edge. The block times its release like the
   other AHB-Lite inputs (1.25 ns budget), because the address-phase flops take
   it directly.
@@ -326,9 +327,10 @@ through every chain of the final netlist (2,686 bits, run 13).
 
 The event, verdict, context-memory and AHB-Lite transfers, their ordering
 rules and the register map are specified in the sapodilla-aqm Interface
-document, sections 3 and 4. A context-memory peer must return every fill
-within 96 cycles (Interface document, section 3.3), which the sweep after a
-core reset relies on.
+document, sections 3 and 4. A context-memory peer should return every fill
+within 96 cycles. A later fill costs rate only, apart from fills requested
+before a core reset, which must arrive before the sweep ends (Interface
+document, sections 3.3 and 5.1).
 
 10 Read-back of the views
 =========================

@@ -121,7 +121,9 @@ stops when the event FIFO or a credit pool is full.
 
 The time of an event (now) is the value of time_ns at the edge at which the
 event is transferred. The block stores it with the event and never samples it
-again. time_ns must advance by one per nanosecond and wrap at 2^32.
+again. time_ns advances by one per nanosecond and wraps at 2^32. It may also
+jump in either direction, which delays verdicts by a few cycles (section 6.1)
+and changes none. The latency and rate of section 3.2 assume no jump.
 
 3.2 Order, latency and rate
 ---------------------------
@@ -133,8 +135,10 @@ The hit latency is counted in clk edges from the edge that transfers an event
 to the edge that transfers its verdict. It is at most 6 for an event whose
 queue is cached (a hit) when the event FIFO is empty, vrd_ready is high and
 time_ns advances one per nanosecond. The sustained rate is one verdict every
-two clk cycles with up to one miss in 128 / PEB_DEPTH events (one in 9.1 at
-the PEB_DEPTH of 14) and fills that return within 96 cycles.
+two clk cycles with misses spaced evenly at up to one in 128 / PEB_DEPTH
+events (one in 9.1 at the PEB_DEPTH of 14) and fills that return within 96
+cycles. Misses that arrive at random at the same mean cost a small part of the
+rate (Specification, section 10.5).
 
 3.3 Context memory
 ------------------
@@ -227,12 +231,13 @@ its data phase exactly five hclk edges after its address phase.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A reset pulse must last at least one cycle of
-its clock, and both clocks must run during reset. evt_ready and cm_rsp_ready
-fall as soon as rst_n falls, and hreadyout falls as soon as hresetn falls, so
-no transfer completes at the next edge. vrd_valid and cm_req_valid are
-registers that clear at the first clk edge after rst_n falls, so a verdict or a
-request that is already on the port can still be transferred at that edge. It
-is then a correct verdict of an accepted event, or a correct request.
+its clock, and both clocks must run during reset. The clk period must not
+exceed the hclk period. evt_ready and cm_rsp_ready fall as soon as rst_n
+falls, and hreadyout falls as soon as hresetn falls, so no transfer completes
+at the next edge. vrd_valid and cm_req_valid are registers that clear at the
+first clk edge after rst_n falls, so a verdict or a request that is already on
+the port can still be transferred at that edge. It is then a correct verdict
+of an accepted event, or a correct request.
 
 AMBA AHB-Lite asks a slave to hold HREADYOUT high during reset. This block
 holds hreadyout low while hresetn is low, so that it takes no address phase
@@ -243,10 +248,12 @@ alone. A master that shares hresetn drives IDLE during reset and loses nothing.
 --------------------
 
 While rst_n is low, evt_ready and cm_rsp_ready are low. After release the core
-runs its initialization sweep for 256 cycles. During the sweep evt_ready stays
-low and cm_rsp_ready is high, and every response is accepted and discarded.
-Responses to requests accepted before the reset must reach the port before the
-sweep ends, which a peer that meets the 96-cycle bound does.
+runs its initialization sweep for 256 cycles, and evt_ready rises at the 259th
+clk edge after the release (two synchronizer edges, the sweep and one
+register). During the sweep evt_ready stays low and cm_rsp_ready is high, and
+every response is accepted and discarded. Responses to requests accepted
+before the reset must reach the port before the sweep ends, which a peer that
+meets the 96-cycle bound does.
 
 Every event in flight is discarded and no verdict is sent for it, apart from
 the one already on vrd_* (section 5). The counters restart at zero and the
@@ -271,12 +278,14 @@ dropped by the core, so a policy write in progress may or may not take effect.
 After release the slave sends no new request to the core until the core has
 finished or dropped the old one.
 
-The address phase at the first hclk edge after hresetn rises is captured,
-even though the synchronized reset is still asserted at that edge.
-hreadyout stays low until the access can be served, then the access
-completes normally. The address-phase flops take hresetn directly for this,
-so its release must be synchronous to hclk, as AMBA AHB-Lite specifies for
-HRESETn. The constraints time the release like the other AHB-Lite inputs.
+The address phase at the first hclk edge after hresetn rises is captured, even
+though the synchronized reset is still asserted at that edge. hreadyout stays
+low until the access can be served, then the access completes normally. The
+address-phase flops take hresetn directly for this, so its release must be
+synchronous to hclk, as AMBA AHB-Lite specifies for HRESETn. The constraints
+time the release like the other AHB-Lite inputs. For six hclk cycles after
+hresetn rises, any transfer can get wait states, IDLE and BUSY included, and a
+read of ID, STATUS or CONFIG up to six.
 
 5.3 Both resets
 ---------------
@@ -323,12 +332,13 @@ still arrive, and it is discarded (section 5.1).
 ---------------------------
 
 Every verdict adds to the counters of its function. An AHB-Lite read of a
-counter returns the count over a prefix of the verdict stream seen on
-vrd_*. The prefix holds at least every verdict transferred before the read's
-address phase, and at most the verdicts of events accepted before the edge
-that ends its data phase. An update is never split between a read and the
-next one. DROPPED_BYTES adds the length of every dropped frame, marked frames
-excluded.
+counter returns the count over a prefix of the verdict stream seen on vrd_*.
+The prefix holds at least every verdict transferred before the read's address
+phase, and at most the verdicts of events accepted before the edge that ends
+its data phase. An update is never split between a read and the next one.
+DROPPED_BYTES adds the length of every dropped frame, marked frames excluded.
+A verdict that a later core reset discards (section 5.1) can already be
+counted by a read made before the reset.
 
 6.4 Policy write and events of the function
 -------------------------------------------
@@ -351,9 +361,11 @@ line that the block wrote back for it.
 6.6 AHB-Lite access and core reset
 ----------------------------------
 
-An access to POLICY_TIME, POLICY_CTRL or a counter gets ERROR while the core is
-in reset or sweeping. ID, STATUS and CONFIG get OKAY at all times outside the
-fabric reset.
+An access to POLICY_TIME, POLICY_CTRL or a counter gets ERROR while the core
+is in reset or sweeping. ID, STATUS and CONFIG get OKAY at all times outside
+the fabric reset. An access whose address phase comes within three hclk cycles
+after evt_ready rises can still get ERROR, because core_ready reaches the
+fabric side through a synchronizer.
 
 6.7 Resets and transfers
 ------------------------
