@@ -196,8 +196,10 @@ stall to retries, described in the sapodilla-aqm Specification, section 3.4.
        event, so its MSHR never retires and the queue never becomes a cache
        hit again.
      - Serious
-     - A lookup proceeds as a hit on the MSHR line once the fill has returned,
-       when its queue has no parked event. One edge behind a replay of its
-       queue it is retried, not parked, so a queue sent one event every four
-       cycles does not keep parking.
-     - hit_latency (busy_queue_latency_cycles 6), same_queue
+     - A lookup parks only while the fill has not returned. After the fill it
+       proceeds as a hit on the MSHR line when its queue has no parked event,
+       and it is retried, not parked, while its queue has parked events or one
+       edge behind a replay of its queue. A queue sent one event every two or
+       four cycles becomes a line hit once its parked events are replayed.
+     - hit_latency (busy_queue_latency_cycles 6, queues at the lookup rate),
+       same_queue

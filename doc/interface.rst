@@ -240,9 +240,11 @@ the port can still be transferred at that edge. It is then a correct verdict
 of an accepted event, or a correct request.
 
 AMBA AHB-Lite asks a slave to hold HREADYOUT high during reset. This block
-holds hreadyout low while hresetn is low, so that it takes no address phase
-while its front end is in reset, even when hresetn is asserted for this block
-alone. A master that shares hresetn drives IDLE during reset and loses nothing.
+holds hreadyout low while hresetn is low, apart from the second cycle of an
+ERROR response. A master outside this reset can still complete an address
+phase to the block when another slave owns the data phase before it, and that
+transfer ends with ERROR (section 5.2). A master that shares hresetn drives
+IDLE during reset and loses nothing.
 
 5.1 Core reset alone
 --------------------
@@ -271,12 +273,17 @@ policy and the counters.
 5.2 Fabric reset alone
 ----------------------
 
-While hresetn is low, hreadyout is low. The core keeps accepting events and
-sending verdicts, and the policy and counters keep their contents. A
-core-side access that was in progress when hresetn fell is either completed or
-dropped by the core, so a policy write in progress may or may not take effect.
-After release the slave sends no new request to the core until the core has
-finished or dropped the old one.
+While hresetn is low, the core keeps accepting events and sending verdicts,
+and the policy and counters keep their contents. A transfer whose data phase
+is in progress when hresetn falls, and one whose address phase is taken while
+hresetn is low, end with the two-cycle ERROR response. The response starts at
+the first edge with hresetn low, or at the edge after the address phase, and
+can end up to two hclk edges after hresetn rises. A transfer taken during the
+reset has no effect. A core-side access that was in progress when hresetn fell
+is either completed or dropped by the core, so a policy write in progress may
+or may not take effect, although it ends with ERROR. After release the slave
+sends no new request to the core until the core has finished or dropped the
+old one.
 
 The address phase at the first hclk edge after hresetn rises is captured, even
 though the synchronized reset is still asserted at that edge. hreadyout stays

@@ -109,16 +109,17 @@ of section 6 and must fail. The table gives the results of the delivered models 
 ==============================  ==========  ==============  =========  =====================================
 Run                             States      Rules fired     Time (s)   Result
 ==============================  ==========  ==============  =========  =====================================
-``aqm_messages``                975         3,109           < 1        no error, 4 of 4 covers hit
-``aqm_pipeline``                40,930      835,652         121        no error, 4 of 4 covers hit
-``retire_any_edge`` (fault)     1,631       17,007          1          fails, retirement under a line hit
-``grant_own_set`` (fault)       2,472       30,762          2          fails, two writes on one way SRAM
+``aqm_messages``                893         2,774           < 1        no error, 4 of 4 covers hit
+``aqm_pipeline``                35,615      752,384         71         no error, 4 of 4 covers hit
+``retire_any_edge`` (fault)     1,465       17,626          < 1        fails, retirement under a line hit
+``grant_own_set`` (fault)       1,153       13,067          < 1        fails, two writes on one way SRAM
 ==============================  ==========  ==============  =========  =====================================
 
-About two thirds of the pipeline run is rumur's liveness pass, and run times vary by about 20% with the load of the
-host. The pipeline model with three pending-event entries was run once and found no error in 83,123 states, but took
-311 s, so the delivered model keeps two. Each cover statement names a collision that the model
-must reach, so a model that is cut too far fails on an unreached cover.
+About two thirds of the pipeline run is rumur's liveness pass, and run times are up to 1.7 times as long on a loaded
+host. The counts of a fault run change from run to run, because it stops at the first failure that one of its threads
+finds. The pipeline model with three pending-event entries finds no error in 65,436 states but takes 151 s. The
+delivered model keeps two to leave margin to five minutes on a loaded host. Each cover statement names a collision
+that the model must reach, so a model that is cut too far fails on an unreached cover.
 
 5 Not modelled
 --------------
@@ -157,10 +158,11 @@ F2    Retirement write W on an odd edge on        ``retire_grant`` is withheld o
                                                   set fails
 D1    Timing of a replay's pending-event entry    The entry stays until R+2 and counts as a parked event of its
                                                   queue for the lookup at R+1, and replay issue at R+2 ignores
-                                                  it. The condition that no replay of the queue issued on the
-                                                  preceding edge then follows from the parked test. If the
-                                                  entry is freed at R+1 the condition must be tested, and the
-                                                  lookup is retried (confirmed)
+                                                  it. That lookup is then retried by the parked test, which
+                                                  covers the retry one edge after a replay of the queue. If
+                                                  the entry is freed at R+1 that case must be tested on its
+                                                  own, or the lookup reads the MSHR line before the replay
+                                                  can be forwarded (confirmed)
 D2    Event FIFO head after a lookup              The head is popped at L+1 from the S-stage decision, so the
                                                   lookup at L+2 takes the next event. A pop from the S register
                                                   at L+2 would look up the same event twice
@@ -177,6 +179,10 @@ D6    Retry of a lookup on a retiring MSHR        Needed. Without it a lookup af
                                                   after W (confirmed in both models)
 D7    Forwarding from E4                          The op six edges ahead is forwarded. Without it an event six
                                                   edges behind sees the line from before that op (confirmed)
+D8    Lookup on a filled MSHR whose queue still   Retried until the replays of the queue have drained its
+      has parked events                           parked events. A hit on the MSHR line would be decided
+                                                  ahead of them (confirmed in both models). Progress holds
+                                                  because replays never wait for the event FIFO head
 ====  ==========================================  ===========================================================
 
 6.1 Testbench case for F1

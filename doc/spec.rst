@@ -281,13 +281,15 @@ pending-event entry in place. An op is retried for one of these reasons:
 a. A miss finds no free MSHR, no allowed way in its set, no free
    pending-event entry, or no room in the request queue (two entries, and a
    write-back line buffer when the victim is valid).
-b. The forwarded line of its queue has an increment pending, and either
-   after(now_of_drop + 16) is false for the op's now or the line is not
-   dropping. In the second case the op might enter dropping and need the
-   pending rec_inv_sqrt.
+b. The forwarded line of its queue has an increment pending and is above
+   target, and either after(now_of_drop + 16) is false for the op's now or
+   the line is not dropping. In the second case the op might enter dropping
+   and need the pending rec_inv_sqrt. An op that meets a pending line below
+   target cannot enter dropping, so it proceeds and inherits the pending
+   flag.
 c. A lookup whose queue's MSHR is retiring (section 4.4).
-d. A lookup whose queue has a filled MSHR and no parked event, one edge after
-   a replay of the same queue (section 4.3).
+d. A lookup whose queue has a filled MSHR and still has parked events, or
+   which is one edge after a replay of the same queue (section 4.3).
 
 The head of the event FIFO is never bypassed, and replays of one queue issue
 oldest first, so a retry never reorders a queue. Because the head is never
@@ -310,9 +312,13 @@ replaced for these reasons:
   the schedule of section 3.1 holds by construction.
 
 A retry costs one slot of its phase. Reason b arises only when the time base
-jumps or when events of one queue were accepted more than 16 ns apart and
-meet within six cycles in the pipeline. The rate of section 4.6 assumes
-neither.
+jumps, when events of one queue were accepted more than 16 ns apart and meet
+within six cycles in the pipeline, or once when a queue leaves dropping after
+2^32 - I_MAX ns (about 4.3 s) above target, where first_above reads as ahead.
+A queue leaves dropping in every other case with above cleared, and the next
+event that sets above puts first_above at least 4,096 ns ahead, so no op on
+that line can enter dropping while the increment is pending. The rate of
+section 4.6 assumes none of these.
 
 4 Misses
 ========
@@ -341,9 +347,9 @@ is discarded, which happens only after a core reset.
 ----------------------
 
 A lookup whose queue has an active MSHR that is not retiring parks in the
-pending-event buffer behind the queue's earlier events when the fill has not
-returned or the buffer already holds events of the queue. Parking accepts the
-event, and a lookup is retried only when no entry is free.
+pending-event buffer, behind the queue's earlier events, while the fill has
+not returned. Parking accepts the event, and a lookup is retried only when no
+entry is free.
 
 One replay issues on each odd edge. It is the oldest pending-event entry whose
 MSHR is filled and which is the oldest entry of its queue. Its context is the
@@ -363,17 +369,15 @@ ahead, which is still in S, cannot be forwarded from, so a lookup one edge
 behind a replay of its queue is retried (reason d of section 3.4). Two edges
 later the replay is in E1 and can be forwarded from.
 
-Such a lookup is retried and not parked. A parked event would replay three
-edges after its lookup, one edge before the next lookup of a queue that sends
-one event every four cycles, and that lookup would park again. The queue
-would then keep parking for as long as its traffic lasts, at 8 or 9 cycles an
-event. With the retry the pattern ends at the first such lookup, and the later
-events of the queue are line hits.
-
-Without this case a queue that receives events more often than its MSHR can
-retire parks every event. It never becomes a hit again after its first miss,
-and it holds an MSHR and pending-event entries for as long as its traffic
-lasts.
+After the fill a lookup whose queue still has parked events is retried as
+well, and not parked (reason d of section 3.4). The head of the event FIFO
+then waits while the replays, one per odd edge, drain the queue's parked
+events, and the next lookup is a line hit. Parking after the fill would give
+the queue a new parked event for each replay when it sends one event on every
+lookup edge, and would park each event three edges before its own replay when
+it sends one event every four cycles. The queue would never become a hit
+again after its first miss, and it would hold an MSHR and pending-event
+entries for as long as its traffic lasts.
 
 4.4 Retirement
 --------------
@@ -541,7 +545,10 @@ reset, and the fabric side sends no new request until the core has returned to
 idle for the old one. Otherwise an acknowledge of the old request could be
 paired with the next access. The address-phase register is not held by the
 synchronized reset, so the first access after release is captured and served
-with wait states.
+with wait states. While hresetn is low, three flops without reset give the
+two-cycle ERROR response to a transfer taken, or in progress, during the
+reset. They follow the ports and settle within three edges, so no power-up
+state can start an access.
 
 8 Floorplan
 ===========
@@ -665,8 +672,8 @@ verdicts of every case were also recomputed with the testbench's own law
 functions (tb/aqm_tb_law.sv) in a standalone Verilator run, without a
 mismatch. The RTL passes every case in the testbench's vectors runs.
 
-The mutant draw follows the RTL. On the RTL of commit 044f926 two mutants
-survive the top-level testbench (make bench of commit e7088c8).
+The mutant draw follows the RTL. On the RTL of commit RTLCOMMIT two mutants
+survive the top-level testbench, 18 and 106 (make bench at that commit).
 
 Mutant 18 holds rec_e2[13] at 1 on the carry-one input of the rec_e3 select
 when no Newton step is taken. The increment unit test kills it. In the block,
@@ -682,13 +689,13 @@ comparison through both E4 trees did not finish in 30 minutes. It follows
 because equal copies of rec_e3 give equal rows to the E4 tree. The proof fails
 on tests/cases/mutant18_law_bad.sed.
 
-Mutant 104 holds merge at 1 in the buffer update of the counter engine
+Mutant 106 holds merge at 1 in the buffer update of the counter engine
 (aqm_counters.sv), so that a matched entry takes the merged delta without the
 update valid. update_valid_q and match_q are written on the same edge with
 the same reset, and match_q is cleared whenever no update is valid, so after
 the first edge a set match_q bit always comes with merge. No input sequence
 reaches the state that tells the mutant apart, and no test can kill it.
-tests/formal/run_mutant104.sh proves by induction, from free registers and
+tests/formal/run_mutant106.sh proves by induction, from free registers and
 checked from the first edge, that neither the design nor the mutant ever
 holds a matched entry without a merge, and it refutes the same claim at the
 free power-up state. Its last step, an induction that the two copies agree
@@ -711,14 +718,27 @@ set. The testbench has a case for each (same_queue and set_conflict).
 9.1 RTL freeze
 --------------
 
-The RTL in rtl/ is frozen as of commit 044f926, the last commit that changed
-it. That commit restructures the Newton step as section 3.2 describes and
-leaves its function unchanged. Its reason is the setup report of the sign-off
-of run 13, which missed by 52.1 ps on 32 rec_e3 endpoints of stage E3, with
-stage E4 failing too on the clock tree database (Run 13: make signoff from an
-empty build folder, section 4). Any later change to rtl/ must name its reason,
-which is a sign-off or timing report, a review finding or a failing test, and
-must pass the full testbench, coverage and mutant runs before it lands.
+The RTL in rtl/ is frozen as of commit RTLCOMMIT, the last commit that
+changed it. Its reason is three faults, each shown by a testbench case that
+fails on the RTL before it and passes at PEB_DEPTH 14 and 32.
+
+* An op on a pending line that had left dropping was retried although it
+  could not enter dropping. The next hit of the queue took 7 edges, and the
+  rate fell below one verdict every two cycles (hit_latency). The retry now
+  needs the line to be above target (section 3.4, reason b).
+* A lookup whose queue still had parked events after the fill was parked,
+  so a queue sent at the lookup rate never became a line hit (hit_latency).
+  It is now retried (sections 4.2 and 4.3).
+* A transfer taken while hresetn was low for this block alone ended OKAY
+  without its effect (fabric_reset). It now ends with ERROR (Interface
+  document, section 5.2).
+
+The commit before, 044f926, restructured the Newton step for the setup
+report of the sign-off of run 13, which missed by 52.1 ps on 32 rec_e3
+endpoints of stage E3 (Run 13: make signoff from an empty build folder,
+section 4). Any later change to rtl/ must name its reason, which is a
+sign-off or timing report, a review finding or a failing test, and must pass
+the full testbench, coverage and mutant runs before it lands.
 
 10 Sizes and margins
 ====================

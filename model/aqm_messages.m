@@ -254,7 +254,8 @@ endruleset;
 -- ============================================================================
 
 -- A lookup that cannot proceed is retried, which here means the rule is not
--- enabled and the event stays at the head.
+-- enabled and the event stays at the head. Once the fill is in, a lookup of a
+-- queue that still has parked events is retried until their replays drain.
 
 ruleset w : way_t do
   rule "lookup hit"
@@ -272,10 +273,9 @@ ruleset w : way_t do
 endruleset;
 
 ruleset m : mshr_t do
-  rule "lookup parks behind MSHR"
+  rule "lookup parks behind fill"
     head.valid & mshrs[m].active & mshrs[m].queue = head.queue &
-    !mshrs[m].retiring & (!mshrs[m].filled | is_parked(head.queue)) &
-    free_entry()
+    !mshrs[m].retiring & !mshrs[m].filled & free_entry()
   ==>
   begin
     park(head.queue, head.rank, m);

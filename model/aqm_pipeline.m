@@ -411,8 +411,8 @@ begin
         return;
       endif;
 
-      -- park behind the fill or earlier events
-      if !mshrs[m].filled | is_parked(q) then
+      -- park behind the fill
+      if !mshrs[m].filled then
         if free_entries() = 0 then
           return;
         endif;
@@ -423,6 +423,13 @@ begin
         decided.tags  := word;
         undefine head;
         head.valid := false;
+        return;
+      endif;
+
+      -- Retry while events of the queue are parked behind the filled MSHR,
+      -- until their replays drain. The entry of a replay issued one edge
+      -- earlier still counts, which gives the retry after a replay.
+      if is_parked(q) then
         return;
       endif;
 

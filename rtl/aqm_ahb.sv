@@ -77,10 +77,6 @@ module aqm_ahb #(
         end
     end
 
-    // The ready port is gated by the asynchronously cleared reset, so no
-    // transfer completes on the edge after reset assertion.
-    assign hreadyout = ready_q & reset_n;
-
     // -------------------------------------------------------------------------
     // Crossing synchronizers
     // -------------------------------------------------------------------------
@@ -212,6 +208,43 @@ module aqm_ahb #(
     end
 
     // -------------------------------------------------------------------------
+    // Transfers met by a fabric reset
+    // -------------------------------------------------------------------------
+    // A master outside this reset still completes an address phase here when
+    // another slave owns the data phase before it. That transfer, and one whose
+    // data phase was in progress when hresetn fell, ends with the two-cycle
+    // ERROR response while the reset lasts. These flops take no reset and
+    // settle from the ports within three edges, so a power-up state never
+    // starts an access.
+    logic data_phase_q;
+    logic reset_error_first_q;
+    logic reset_error_second_q;
+    logic reset_error_start;
+
+    always_ff @(posedge hclk) begin
+        if (hready) begin
+            data_phase_q <= hsel & htrans[1];
+        end else if (reset_error_second_q) begin
+            data_phase_q <= 1'b0;
+        end
+    end
+
+    assign reset_error_start = !hresetn
+                             & ((hsel & hready & htrans[1])
+                                | (data_phase_q & !hready & !reset_error_first_q & !reset_error_second_q));
+
+    // The second flop also follows every first ERROR cycle at the ports, so
+    // that a reset asserted in the second cycle does not cut the response.
+    always_ff @(posedge hclk) begin
+        reset_error_first_q  <= reset_error_start;
+        reset_error_second_q <= reset_error_first_q | (hresp & !hreadyout);
+    end
+
+    // The asynchronously cleared reset selects the reset response, so no
+    // transfer completes OKAY on the edge after reset assertion.
+    assign hreadyout = reset_n ? ready_q : reset_error_second_q;
+
+    // -------------------------------------------------------------------------
     // Read data and request data
     // -------------------------------------------------------------------------
     // The request data flops have no reset, so a fabric reset never changes
@@ -233,7 +266,7 @@ module aqm_ahb #(
     end
 
     assign request_level = request_q;
-    assign hresp         = hresp_q;
+    assign hresp         = reset_n ? hresp_q : (reset_error_first_q | reset_error_second_q);
     assign hrdata        = hrdata_q;
 
 endmodule

@@ -142,7 +142,8 @@ module aqm_law #(
   assign replay_queue = replay_event[63:52];
 
   // A pending line holds only the lower bound of drop_next. The op can be
-  // decided from it only while dropping and past the bound, else it retries.
+  // decided from it while dropping and past the bound, or when the line is
+  // below target, because then the op cannot enter dropping. Else it retries.
   // The bound is ahead of now when now lies in the window from bound - I_MAX
   // up to the bound. The low end of the window travels with the line, so
   // that now, which arrives late, meets only two compares.
@@ -152,10 +153,10 @@ module aqm_law #(
     for (int k = 0; k < STAGES; k++) begin
       bound[k]          = pipe_line[k][63:32];
       replay_match[k]   = pipe_valid[k] & (pipe_queue[k] == replay_queue);
-      lookup_blocked[k] = current_pending[k]
+      lookup_blocked[k] = current_pending[k] & pipe_line[k][113]
                         & (~pipe_line[k][112]
                            | ~in_window(lookup_now >= pipe_bound_low[k], lookup_now < bound[k], pipe_bound_wrap[k]));
-      replay_blocked[k] = current_pending[k]
+      replay_blocked[k] = current_pending[k] & pipe_line[k][113]
                         & (~pipe_line[k][112]
                            | ~in_window(replay_now >= pipe_bound_low[k], replay_now < bound[k], pipe_bound_wrap[k]));
     end

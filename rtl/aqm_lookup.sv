@@ -232,12 +232,13 @@ module aqm_lookup #(
   logic allocate;
   logic accept;
 
-  // A lookup one edge behind a replay of its own queue is retried, not parked.
-  // Parking it would start a replay one edge ahead of the queue's next lookup,
-  // so a queue sent one event every four cycles would never leave the buffer.
-  assign mshr_wait  = query_mshr_hit & ~query_retiring
-                    & (~query_filled | query_queue_parked);
-  assign mshr_line  = query_mshr_hit & ~query_retiring & ~mshr_wait & ~lookup_after_replay;
+  // Once the fill is in, a lookup whose queue still has parked events, or
+  // which is one edge behind a replay of its queue, is retried, not parked.
+  // Parking it would put a new replay ahead of each later lookup, so a queue
+  // sent at the lookup rate would never leave the buffer.
+  assign mshr_wait  = query_mshr_hit & ~query_retiring & ~query_filled;
+  assign mshr_line  = query_mshr_hit & ~query_retiring & query_filled
+                    & ~query_queue_parked & ~lookup_after_replay;
   assign cache_hit  = ~query_mshr_hit & tag_hit;
   assign cache_miss = ~query_mshr_hit & ~tag_hit;
 

@@ -368,9 +368,15 @@ module aqm_tb;
     end
   end
 
+  // In a fabric reset hreadyout may rise only for the second cycle of an
+  // ERROR response.
+  bit error_first_cycle = 0;
+
   always @(posedge hclk) begin
-    if (checks_armed && hresetn !== 1'b1 && hreadyout !== 1'b0)
-      fail("hreadyout high while hresetn is low");
+    if (checks_armed && hresetn !== 1'b1 && hreadyout !== 1'b0 && !(hresp === 1'b1 && error_first_cycle))
+      fail($sformatf("hreadyout high while hresetn is low (hresp %b), outside the second cycle of an ERROR response",
+                     hresp));
+    error_first_cycle = hresp === 1'b1 && hreadyout === 1'b0;
   end
 
   always @(negedge rst_n)
@@ -1057,7 +1063,9 @@ module aqm_tb;
     $display("hit_latency: longest miss %0d cycles", miss);
     $display("FIGURE hit_latency_cycles %0d", worst);
 
+    test_leaving_dropping();
     test_busy_queue();
+    test_lookup_rate();
     check_counters(16);
   endtask
 
@@ -1241,6 +1249,7 @@ module aqm_tb;
   endfunction
 
   task automatic test_busy_queue();
+    int     queues [$];
     int     steady;
     int     saturated;
     int     worst;
@@ -1278,23 +1287,22 @@ module aqm_tb;
     $display("FIGURE busy_queue_latency_cycles %0d", worst);
 
     // One event every two cycles, the lookup rate. After the fill the backlog
-    // must stay level, and an accepted event waits only for the events that
-    // hold credits ahead of it, each replayed in two cycles.
+    // must stay level, and once the parked events have been replayed every
+    // event is a line hit. Lookups of the queue are retried while its parked
+    // events replay, one every two cycles, so intake stops for up to
+    // 2 x PEB_DEPTH cycles after the fill. The level is taken after that.
     track(saturated);
     backlog_after_fill = -1;
     for (int i = 0; i < 300; i++) begin
       repeat (2) @(posedge clk);
       push_event(saturated, 32'd2000);
-      if (backlog_after_fill < 0 && response_cycle.exists(saturated) && cycle >= response_cycle[saturated] + 60)
+      if (backlog_after_fill < 0 && response_cycle.exists(saturated) &&
+          cycle >= response_cycle[saturated] + 2 * peb_depth + 40)
         backlog_after_fill = stimulus.size();
     end
     backlog_at_end = stimulus.size();
     stream_end     = cycle;
-    fill           = response_cycle.exists(saturated) ? response_cycle[saturated] : stream_end;
-    limit          = 2 * (peb_depth + 8) + 8;
-    worst = latest_latency(saturated, fill + 20, limit, "queue at the lookup rate");
-    $display("queue at the lookup rate: largest latency after the fill %0d cycles, backlog %0d then %0d events",
-             worst, backlog_after_fill, backlog_at_end);
+    $display("queue at the lookup rate: backlog %0d then %0d events", backlog_after_fill, backlog_at_end);
     if (backlog_after_fill < 0 || backlog_at_end > backlog_after_fill + 4)
       fail($sformatf("queue at the lookup rate: events waiting for intake grew from %0d to %0d",
                      backlog_after_fill, backlog_at_end));
@@ -1318,6 +1326,256 @@ module aqm_tb;
     push_event(saturated, 32'd2000);
     drain("queue at the lookup rate, alone");
     void'(latest_latency(saturated, start, limit, "queue at the lookup rate, alone"));
+
+    queues.push_back(saturated);
+    worst = check_hits(queues, backlog_end(queues), cycle, "queue at the lookup rate");
+    $display("queue at the lookup rate: largest latency after the parked events %0d cycles", worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hits behind other events
+  // ---------------------------------------------------------------------------
+  localparam int EVENT_FIFO_DEPTH = 4;
+
+  function automatic void merge_timings(int queues [$], ref timing_t records [$]);
+    records.delete();
+    foreach (queues[i])
+      foreach (timings[queues[i]][j])
+        records.push_back(timings[queues[i]][j]);
+    records.sort() with (item.accepted);
+  endfunction
+
+  // Last verdict of an event accepted before the fill of its queue.
+  function automatic longint backlog_end(int queues [$]);
+    longint last;
+    last = 0;
+    foreach (queues[i])
+      foreach (timings[queues[i]][j])
+        if (response_cycle.exists(queues[i]) && timings[queues[i]][j].accepted <= response_cycle[queues[i]] &&
+            timings[queues[i]][j].answered > last)
+          last = timings[queues[i]][j].answered;
+    return last;
+  endfunction
+
+  // A hit answers within 6 edges, plus two cycles for each earlier event still
+  // in the event FIFO at its transfer. A hit leaves 4 edges after its lookup,
+  // so an earlier event counts as waiting when its verdict left more than 4
+  // edges after the transfer. Events parked elsewhere would count as well,
+  // which the FIFO depth caps. Checks the events accepted after after_edge and
+  // before before_edge, and returns the largest latency.
+  function automatic int check_hits(int queues [$], longint after_edge, longint before_edge, string name);
+    timing_t records [$];
+    int      ahead;
+    int      limit;
+    int      worst;
+    int      misses;
+    merge_timings(queues, records);
+    worst  = 0;
+    misses = 0;
+    foreach (records[i]) begin
+      if (records[i].accepted <= after_edge || records[i].accepted >= before_edge)
+        continue;
+      ahead = 0;
+      for (int j = (i > 64) ? i - 64 : 0; j < i; j++)
+        if (records[j].answered > records[i].accepted + 4)
+          ahead++;
+      if (ahead > EVENT_FIFO_DEPTH)
+        ahead = EVENT_FIFO_DEPTH;
+      limit = 6 + 2 * ahead;
+      if (latency_of(records[i]) > worst)
+        worst = latency_of(records[i]);
+      if (latency_of(records[i]) > limit) begin
+        if (misses == 0)
+          fail($sformatf("%s: event of cycle %0d answered after %0d cycles, hit limit %0d with %0d ahead in the event FIFO",
+                         name, records[i].accepted, latency_of(records[i]), limit, ahead));
+        misses++;
+      end
+    end
+    if (misses > 1)
+      fail($sformatf("%s: %0d events over the hit limit", name, misses));
+    return worst;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Queues at the lookup rate after a miss
+  // ---------------------------------------------------------------------------
+  // Uncached queues share the lookup edges in turn, one event on every edge.
+  // Once the events parked during the fill have been replayed, every event is
+  // a hit on its MSHR line, also after a pause that empties the event FIFO.
+  task automatic lookup_rate_round(int first_set, int count, int latency);
+    int      queues [$];
+    int      checked;
+    int      worst;
+    longint  start;
+    longint  settled;
+    timing_t alone;
+    string   name;
+
+    name = $sformatf("%0d queues at the lookup rate, fill after %0d cycles", count, latency);
+    if (count == 1)
+      name = $sformatf("one queue at the lookup rate, fill after %0d cycles", latency);
+    for (int i = 0; i < count; i++) begin
+      queues.push_back(make_queue(first_set + i, 11));
+      track(queues[i]);
+    end
+    u_context_memory.latency_minimum = latency;
+    u_context_memory.latency_maximum = latency;
+    u_context_memory.ready_percent   = 100;
+
+    start = cycle + 4;
+    for (int i = 0; i < 400 + latency / 2; i++)
+      push_on_edge(queues[i % count], 32'd2000, start + 2 * i);
+    while (stimulus.size() > 0 || presenting)
+      @(posedge clk);
+    wait_cycles(16);
+    push_on_edge(queues[0], 32'd2000, cycle + 2);
+    drain(name);
+
+    settled = backlog_end(queues);
+    alone   = timings[queues[0]][$];
+    checked = 0;
+    foreach (queues[i])
+      foreach (timings[queues[i]][j])
+        if (timings[queues[i]][j].accepted > settled && timings[queues[i]][j].accepted < alone.accepted)
+          checked++;
+    if (checked < 300)
+      fail($sformatf("bench: %s: only %0d events after the parked ones", name, checked));
+    worst = check_hits(queues, settled, alone.accepted, name);
+    $display("%s: parked events answered %0d cycles after the first fill, %0d later events, largest latency %0d",
+             name, settled - response_cycle[queues[0]], checked, worst);
+    if (latency_of(alone) > 6)
+      fail($sformatf("%s: event after a 16-cycle pause, with the event FIFO empty, answered after %0d cycles, limit 6",
+                     name, latency_of(alone)));
+  endtask
+
+  task automatic test_lookup_rate();
+    write_policy(189, make_policy(500, 3125, 0, 1));
+    lookup_rate_round(208, 1, 30);
+    lookup_rate_round(209, 2, 5);
+    lookup_rate_round(211, 3, 96);
+    lookup_rate_round(214, 4, 30);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hits after a queue leaves dropping
+  // ---------------------------------------------------------------------------
+  // A drop is followed on the next lookup edge by a sojourn just below target,
+  // so the queue leaves dropping while the drop's increment is still pending.
+  // The next event cannot enter dropping and must not wait for the increment.
+  task automatic test_leaving_dropping();
+    int          queues [$];
+    int          cached [$];
+    int          functions [$];
+    policy_t     values [$];
+    logic [31:0] sojourns [$];
+    logic [31:0] third;
+    longint      transfer;
+    longint      first;
+    longint      last;
+    int          reads;
+    int          limit;
+    int          late;
+
+    for (int i = 0; i < 4; i++) begin
+      queues.push_back(make_queue(200 + i, 9));
+      set_memory(queues[i], dropping_line(16'd300, 16'd200, 16'd3783, -50));
+      track(queues[i]);
+    end
+    write_policy(function_of(queues[0]), make_policy(500, 128, 0, 1));
+    u_context_memory.latency_minimum = 8;
+    u_context_memory.latency_maximum = 30;
+    foreach (queues[i])
+      push_event(queues[i], 32'd510);
+    drain("queues about to leave dropping");
+    wait_cycles(600);
+
+    // drop, leave, then one event every lookup edge on both edge parities
+    foreach (queues[i]) begin
+      third = (i < 2) ? 32'd400 : 32'd501;
+      sojourns.delete();
+      sojourns.push_back(32'd510);
+      sojourns.push_back(32'd499);
+      for (int k = 2; k < 12; k++)
+        sojourns.push_back(third);
+      transfer = cycle + 8;
+      if ((transfer & 1) != (i & 1))
+        transfer++;
+      foreach (sojourns[k])
+        push_on_edge(queues[i], sojourns[k], transfer + 2 * k);
+      drain("leaving dropping");
+      if (timings[queues[i]].size() != 13 || timings[queues[i]][1].verdict != VERDICT_DROP ||
+          timings[queues[i]][2].verdict != VERDICT_PASS) begin
+        fail($sformatf("bench: queue 0x%03h did not drop and then leave dropping", queues[i]));
+        continue;
+      end
+      late = 0;
+      for (int k = 1; k < 13; k++) begin
+        if (timings[queues[i]][k].accepted != transfer + 2 * (k - 1)) begin
+          fail($sformatf("bench: event %0d of queue 0x%03h accepted at cycle %0d, placed for %0d",
+                         k, queues[i], timings[queues[i]][k].accepted, transfer + 2 * (k - 1)));
+        end else if (latency_of(timings[queues[i]][k]) > 6) begin
+          if (late == 0)
+            fail($sformatf("leaving dropping: hit latency %0d edges, limit 6, %0d cycles after a drop (queue 0x%03h, %0d ns)",
+                           latency_of(timings[queues[i]][k]), 2 * (k - 1), queues[i], sojourns[k - 1]));
+          late++;
+        end
+      end
+      if (late > 1)
+        fail($sformatf("leaving dropping: %0d of the 11 events after the drop of queue 0x%03h over 6 edges",
+                       late, queues[i]));
+    end
+
+    // 200 cached queues, each taking a drop and two events below target on
+    // consecutive lookup edges, with the event FIFO kept full
+    for (int s = 0; s < 200; s++) begin
+      cached.push_back(make_queue(s, 10));
+      set_memory(cached[s], dropping_line(16'd300, 16'd200, 16'd3783, -50));
+      track(cached[s]);
+    end
+    for (int f = function_of(cached[0]); f <= function_of(cached[$]); f++) begin
+      functions.push_back(f);
+      values.push_back(make_policy(500, 128, 0, 1));
+    end
+    write_policies(functions, values);
+    foreach (cached[s]) begin
+      wait_room(8);
+      push_event(cached[s], 32'd510);
+    end
+    drain("cached queues about to leave dropping");
+    wait_cycles(600);
+
+    reads = u_context_memory.reads;
+    foreach (cached[s]) begin
+      push_event(cached[s], 32'd1000);
+      push_event(cached[s], 32'd100);
+      push_event(cached[s], 32'd50);
+    end
+    drain("leaving dropping at the lookup rate");
+    if (u_context_memory.reads != reads)
+      fail($sformatf("bench: %0d misses among the cached queues", u_context_memory.reads - reads));
+
+    // The first verdict leaves within one hit latency of the first transfer and
+    // each later one two cycles after the one before, so the span gets no
+    // other allowance.
+    first = cycle;
+    last  = 0;
+    foreach (cached[s]) begin
+      if (timings[cached[s]].size() != 4 || timings[cached[s]][1].verdict != VERDICT_DROP) begin
+        fail($sformatf("bench: cached queue 0x%03h did not drop", cached[s]));
+        continue;
+      end
+      if (timings[cached[s]][1].accepted < first)
+        first = timings[cached[s]][1].accepted;
+      if (timings[cached[s]][3].answered > last)
+        last = timings[cached[s]][3].answered;
+    end
+    limit = 2 * (3 * cached.size() - 1) + 6;
+    $display("leaving dropping: %0d verdicts %0d cycles after the first transfer (%0.3f cycles per verdict)",
+             3 * cached.size(), last - first, real'(last - first) / real'(3 * cached.size()));
+    if (last - first > limit)
+      fail($sformatf("leaving dropping: %0d verdicts took %0d cycles, at one verdict every two cycles at most %0d",
+                     3 * cached.size(), last - first, limit));
+    void'(check_hits(cached, first - 1, cycle, "leaving dropping at the lookup rate"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1965,6 +2223,253 @@ module aqm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Fabric reset of the block alone
+  // ---------------------------------------------------------------------------
+  // Only the block's hresetn falls. The master and the other slaves go on, so
+  // an address phase to the block completes whenever the data phase before it
+  // belongs to another slave or to none.
+  function automatic int data_phase_edges(int id);
+    return int'((u_ahb.ended_at[id] - u_ahb.started_at[id]) / hclk_period);
+  endfunction
+
+  task automatic wait_address_phase(int id);
+    while (!u_ahb.started_at.exists(id)) begin
+      @(posedge hclk);
+      #0.1;
+    end
+  endtask
+
+  // A block that never answers would stall the master for good.
+  task automatic wait_transfer(int id, string name, output logic [31:0] data, output int result);
+    for (int edges = 0; !u_ahb.done.exists(id); edges++) begin
+      if (edges > 400) begin
+        fail($sformatf("%s: no response within 400 hclk cycles", name));
+        finish_bench();
+      end
+      @(posedge hclk);
+    end
+    u_ahb.wait_done(id, data, result);
+  endtask
+
+  // The address phase completes at edge n with hresetn low, and hresetn rises
+  // just after edge n + hold. A second transfer can follow at once.
+  task automatic take_in_block_reset(bit write, logic [15:0] address, logic [31:0] wdata, bit after_other,
+                                     int hold, bit second, string name);
+    int          id;
+    int          next_id;
+    int          result;
+    logic [31:0] data;
+    realtime     released;
+
+    @(posedge hclk);
+    #(hclk_period * (0.2 + 0.15 * (hold % 4)));
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+
+    if (after_other)
+      void'(u_ahb.post(0, 2'd2, 1'($urandom_range(1)), 16'($urandom), 3'd2, 3'd0, $urandom));
+    id = u_ahb.post(1, 2'd2, write, address, 3'd2, 3'd0, wdata);
+    if (second)
+      next_id = u_ahb.post(1, 2'd2, 0, ADDRESS_ID, 3'd2, 3'd0, '0);
+    wait_address_phase(id);
+    repeat (hold) @(posedge hclk);
+    @(negedge hclk);
+    hresetn  = 1'b1;
+    released = $realtime;
+
+    wait_transfer(id, name, data, result);
+    if (result != RESPONSE_ERROR)
+      fail($sformatf("%s taken in a fabric reset of the block alone ends with response %0d (data %h), expected ERROR",
+                     name, result, data));
+    else if (data_phase_edges(id) != 2)
+      fail($sformatf("%s taken in a fabric reset of the block alone ends %0d edges after its address phase, expected 2",
+                     name, data_phase_edges(id)));
+    u_ahb.forget(id);
+
+    // one behind it, in the reset or at the first edge after it
+    if (second) begin
+      wait_transfer(next_id, name, data, result);
+      if (u_ahb.started_at[next_id] < released && result != RESPONSE_ERROR)
+        fail($sformatf("ID read behind %s in a fabric reset of the block alone gives response %0d (data %h), expected ERROR",
+                       name, result, data));
+      else if (u_ahb.started_at[next_id] > released && (result != RESPONSE_OKAY || data !== ID_VALUE))
+        fail($sformatf("ID read at the first edge after a fabric reset of the block alone gives %h (response %0d)",
+                       data, result));
+      u_ahb.forget(next_id);
+    end
+  endtask
+
+  // The data phase is in progress with hreadyout low when hresetn falls.
+  task automatic meet_block_reset(bit write, logic [15:0] address, logic [31:0] wdata, int waited, int hold,
+                                  string name);
+    int          id;
+    int          result;
+    logic [31:0] data;
+
+    id = u_ahb.post(1, 2'd2, write, address, 3'd2, 3'd0, wdata);
+    wait_address_phase(id);
+    repeat (waited) @(posedge hclk);
+    #(hclk_period * 0.4);
+    if (u_ahb.done.exists(id) || hreadyout !== 1'b0)
+      fail($sformatf("bench: %s ended before the reset", name));
+    hresetn = 1'b0;
+    repeat (hold) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // ERROR from the first edge in reset, ending two edges later at most
+    wait_transfer(id, name, data, result);
+    if (result != RESPONSE_ERROR)
+      fail($sformatf("%s met by a fabric reset of the block alone ends with response %0d (data %h), expected ERROR",
+                     name, result, data));
+    else if (data_phase_edges(id) > waited + 3)
+      fail($sformatf("%s met by a fabric reset of the block alone ends %0d edges after the first edge in reset, expected 2",
+                     name, data_phase_edges(id) - waited - 1));
+    u_ahb.forget(id);
+  endtask
+
+  // hresetn falls a fraction into the first or the second cycle of the ERROR
+  // response to a refused access. Either way the master must see both cycles.
+  task automatic cut_error_response(bit write, logic [15:0] address, bit second_cycle, real fraction, int hold,
+                                    string name);
+    int          id;
+    int          waited;
+    int          ended;
+    int          result;
+    logic [31:0] data;
+    string       cycle_name;
+    string       expected;
+
+    // Set apart, because Verilator pads the shorter literal of a ?: with spaces.
+    if (second_cycle) begin
+      cycle_name = "second";
+      expected   = "2";
+    end else begin
+      cycle_name = "first";
+      expected   = "2 or 3";
+    end
+    id = u_ahb.post(1, 2'd2, write, address, 3'd2, 3'd0, 32'h5A5A_0F0F);
+    wait_address_phase(id);
+
+    // first ERROR cycle
+    for (waited = 0; waited < 40; waited++) begin
+      if (hresp === 1'b1 && hreadyout === 1'b0)
+        break;
+      @(posedge hclk);
+      #0.1;
+    end
+    if (second_cycle) begin
+      @(posedge hclk);
+      #0.1;
+    end
+
+    // reset pulse
+    #(hclk_period * fraction - 0.1);
+    if (u_ahb.done.exists(id) || hresp !== 1'b1 || hreadyout !== second_cycle)
+      fail($sformatf("bench: %s not in the %s ERROR cycle at the reset", name, cycle_name));
+    hresetn = 1'b0;
+    repeat (hold) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // A reset in the first cycle comes before the master samples it, so the
+    // reset response can restart the two cycles one edge later.
+    wait_transfer(id, name, data, result);
+    ended = data_phase_edges(id) - waited;
+    if (result != RESPONSE_ERROR)
+      fail($sformatf("%s with a fabric reset of the block alone in its %s ERROR cycle ends with response %0d",
+                     name, cycle_name, result));
+    else if (ended < 2 || ended > (second_cycle ? 2 : 3))
+      fail($sformatf("ERROR response to %s cut by a fabric reset in its %s cycle lasts %0d cycles, expected %s",
+                     name, cycle_name, ended, expected));
+    u_ahb.forget(id);
+
+    expect_register(ADDRESS_ID, ID_VALUE,
+                    $sformatf("ID after a fabric reset of the block alone in the %s ERROR cycle of %s",
+                              cycle_name, name));
+  endtask
+
+  task automatic test_block_reset_transfers();
+    policy_t     values [4];
+    policy_t     stored;
+    policy_t     attempt;
+    logic [31:0] data;
+    int          result;
+    int          functions [$];
+    policy_t     written [$];
+    bit          shared_bus;
+    int unsigned other_percent;
+    bit          random_attributes;
+
+    for (int i = 0; i < 4; i++) begin
+      values[i] = make_policy(700 + 50 * i, 300 + 9 * i, i & 1, 1);
+      functions.push_back(120 + i);
+      written.push_back(values[i]);
+    end
+    write_policies(functions, written);
+    shared_bus              = u_ahb.shared_bus;
+    other_percent           = u_ahb.other_percent;
+    random_attributes       = u_ahb.random_attributes;
+    u_ahb.shared_bus        = 1;
+    u_ahb.shared_reset      = 0;
+    u_ahb.other_percent     = 0;
+    u_ahb.random_attributes = 0;
+
+    // transfers taken in the reset have no effect
+    for (int round = 0; round < 8; round++) begin
+      attempt = make_policy(2000 + round, 900 + round, !values[round % 4].ecn_enable, 0);
+      case (round % 4)
+        0: take_in_block_reset(1, policy_address(120 + round % 4, 0), {attempt.interval, attempt.target_ns},
+                               round & 1, round, 0, "POLICY_TIME write");
+        1: take_in_block_reset(1, policy_address(120 + round % 4, 1), {30'd0, attempt.law_enable, attempt.ecn_enable},
+                               round & 1, round, round == 1, "POLICY_CTRL write");
+        2: take_in_block_reset(0, policy_address(120 + round % 4, 0), '0, round & 1, round, round == 6,
+                               "POLICY_TIME read");
+        default: take_in_block_reset(0, ADDRESS_ID, '0, round & 1, round, 0, "ID read");
+      endcase
+      expect_policy(120 + round % 4, values[round % 4], "after a transfer taken in a fabric reset of the block alone");
+    end
+
+    // transfers in progress when the reset falls
+    for (int round = 0; round < 8; round++) begin
+      attempt = make_policy(3000 + round, 1000 + round, 0, 1);
+      case (round % 3)
+        0: meet_block_reset(1, policy_address(123, 0), {attempt.interval, attempt.target_ns}, round % 4,
+                            1 + round % 3, "POLICY_TIME write");
+        1: meet_block_reset(0, policy_address(121, 1), '0, round % 4, 1 + round % 3, "POLICY_CTRL read");
+        default: meet_block_reset(0, ADDRESS_ID, '0, 0, 1 + round % 3, "ID read");
+      endcase
+      if (round % 3 == 0) begin
+        u_ahb.read(policy_address(123, 0), data, result);
+        stored = scoreboard.policies[123];
+        if (result != RESPONSE_OKAY)
+          fail($sformatf("POLICY_TIME(123) read response %0d", result));
+        else if (data === {attempt.interval, attempt.target_ns})
+          scoreboard.set_policy(123, make_policy(attempt.target_ns, attempt.interval,
+                                                 stored.ecn_enable, stored.law_enable));
+        else if (data !== {stored.interval, stored.target_ns})
+          fail($sformatf("POLICY_TIME(123) after a write met by a fabric reset of the block alone holds %h", data));
+      end
+    end
+
+    // ERROR responses cut by the reset
+    for (int round = 0; round < 10; round++) begin
+      if (round & 1)
+        cut_error_response(1, ADDRESS_ID, round < 5, 0.1 + 0.2 * (round % 5), 2 + round % 2, "write of ID");
+      else
+        cut_error_response(0, 16'h000C, round < 5, 0.1 + 0.2 * (round % 5), 2 + round % 2,
+                           "read of an unmapped address");
+    end
+
+    for (int i = 0; i < 4; i++)
+      expect_policy(120 + i, scoreboard.policies[120 + i], "after fabric resets of the block alone");
+    u_ahb.shared_reset      = 1;
+    u_ahb.shared_bus        = shared_bus;
+    u_ahb.other_percent     = other_percent;
+    u_ahb.random_attributes = random_attributes;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Fabric reset alone
   // ---------------------------------------------------------------------------
   task automatic test_fabric_reset();
@@ -2052,6 +2557,8 @@ module aqm_tb;
       fail($sformatf("only %0d verdicts during a fabric reset of 400 cycles", scoreboard.verdict_total - verdicts));
     @(negedge hclk);
     hresetn = 1'b1;
+
+    test_block_reset_transfers();
 
     // nothing written with reset data
     stop_traffic("fabric reset");

@@ -34,8 +34,11 @@ module aqm_tb_ahb_master (
   // ---------------------------------------------------------------------------
   // With shared_bus set, hready comes from the slave that owns the data phase
   // (the block, a second slave with wait states, or the default slave), as in
-  // a multi-slave fabric. Otherwise hready is tied to hreadyout.
+  // a multi-slave fabric. Otherwise hready is tied to hreadyout. With
+  // shared_reset clear, hresetn resets the block alone, and the master and
+  // the other slaves go on running.
   bit          shared_bus        = 0;
+  bit          shared_reset      = 1;
   int unsigned other_percent     = 0;
   int unsigned gap_percent       = 0;
   bit          random_attributes = 0;
@@ -170,24 +173,27 @@ module aqm_tb_ahb_master (
   // ---------------------------------------------------------------------------
   // Reset
   // ---------------------------------------------------------------------------
-  // The master is reset with the fabric, so transfers in flight are lost. A
-  // transfer already queued at release is driven at once, so its address phase
-  // is sampled by the first edge after the reset ends.
+  // With shared_reset set, the master is reset with the fabric, so transfers
+  // in flight are lost. A transfer already queued at release is driven at
+  // once, so its address phase is sampled by the first edge after the reset
+  // ends.
   always @(negedge hresetn) begin
-    if (address_valid)
-      finish(address_phase, RESPONSE_ABORTED, '0);
-    if (data_valid)
-      finish(data_phase, RESPONSE_ABORTED, '0);
-    address_valid = 0;
-    data_valid    = 0;
-    owner         = OWNER_DEFAULT;
-    other_ready   = 1'b1;
-    error_first   = 0;
-    drive_idle();
+    if (shared_reset) begin
+      if (address_valid)
+        finish(address_phase, RESPONSE_ABORTED, '0);
+      if (data_valid)
+        finish(data_phase, RESPONSE_ABORTED, '0);
+      address_valid = 0;
+      data_valid    = 0;
+      owner         = OWNER_DEFAULT;
+      other_ready   = 1'b1;
+      error_first   = 0;
+      drive_idle();
+    end
   end
 
   always @(posedge hresetn) begin
-    if (!address_valid && requests.size() > 0) begin
+    if (shared_reset && !address_valid && requests.size() > 0) begin
       address_phase = requests.pop_front();
       address_valid = 1;
       drive_address();
@@ -219,7 +225,7 @@ module aqm_tb_ahb_master (
     forever begin
       @(posedge hclk);
       load = 0;
-      if (hresetn !== 1'b1) begin
+      if (shared_reset && hresetn !== 1'b1) begin
         idle_in_data = 0;
         @(negedge hclk);
         continue;
@@ -289,7 +295,7 @@ module aqm_tb_ahb_master (
       end
 
       @(negedge hclk);
-      if (hresetn !== 1'b1)
+      if (shared_reset && hresetn !== 1'b1)
         continue;
 
       // second slave wait states

@@ -1,24 +1,24 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run_mutant104.sh
-# Induction proof that counter-buffer mutant 104 is inert
+# run_mutant106.sh
+# Induction proof that counter-buffer mutant 106 is inert
 # -----------------------------------------------------------------------------
-# Usage: tests/formal/run_mutant104.sh [RTL_DIR] [COUNTERS_EDIT]
+# Usage: tests/formal/run_mutant106.sh [RTL_DIR] [COUNTERS_EDIT]
 # COUNTERS_EDIT is a sed file applied to both copies of aqm_counters, for
-# example tests/cases/mutant104_counters_bad.sed, with which the proof must
+# example tests/cases/mutant106_counters_bad.sed, with which the proof must
 # fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 edit=${2:-}
-build=$root/build/formal_mutant104
+build=$root/build/formal_mutant106
 rm -rf "$build"
 mkdir -p "$build"
 cd "$root"
 
 fail() {
-    echo "MUTANT 104 PROOF FAIL: $1"
+    echo "MUTANT 106 PROOF FAIL: $1"
     exit 1
 }
 
@@ -32,13 +32,13 @@ if [ -n "$edit" ]; then
     cmp -s "$rtl/aqm_counters.sv" "$source" && fail "edit $edit changed nothing"
 fi
 
-# Mutant 104 holds merge at 1 in the guard of the merge write into
+# Mutant 106 holds merge at 1 in the guard of the merge write into
 # entry_delta_q. The edit must change exactly one line.
 sed -e 's/^module aqm_counters /module aqm_counters_mutant /' \
     -e 's/^\( *if (\)merge & match_q\[i\]) begin$/\11'"'"'b1 \& match_q[i]) begin/' \
     "$source" > "$build/aqm_counters_mutant.sv"
 changed=$(diff "$source" "$build/aqm_counters_mutant.sv" | grep -c '^>')
-[ "$changed" -eq 2 ] || fail "mutant 104 not applied to $rtl/aqm_counters.sv ($changed lines changed)"
+[ "$changed" -eq 2 ] || fail "mutant 106 not applied to $rtl/aqm_counters.sv ($changed lines changed)"
 
 # Claims and state inside each copy
 claims=$build/claims.sv
@@ -90,9 +90,9 @@ done
 # Miter at the block's depth
 # -----------------------------------------------------------------------------
 # DEPTH is CREDITS of sapodilla_aqm (PEB_DEPTH 14 plus 8).
-miter=$build/mutant104_miter.sv
+miter=$build/mutant106_miter.sv
 cat > "$miter" <<'MITER'
-module mutant104_miter (
+module mutant106_miter (
     input logic         clk,
     input logic         reset_n,
     input logic         sweep_active,
@@ -204,8 +204,8 @@ prove() {
     local options=$4
     local log=$build/$name.log
     yosys -l "$log" -p "
-        read_slang --top mutant104_miter $sources
-        hierarchy -top mutant104_miter
+        read_slang --top mutant106_miter $sources
+        hierarchy -top mutant106_miter
         proc
         memory -nordff
         flatten
@@ -241,8 +241,8 @@ prove real_merges       refuted 1 "-prove u_real.claim_merges 1"
 prove same_from_zero    proven  0 "$same"
 
 if [ "$status" -eq 0 ]; then
-    echo "MUTANT 104 PROOF PASS"
+    echo "MUTANT 106 PROOF PASS"
 else
-    echo "MUTANT 104 PROOF FAIL"
+    echo "MUTANT 106 PROOF FAIL"
 fi
 exit "$status"

@@ -86,7 +86,7 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
 | exit: abstract handed over | read back | passes | make check-abstract |
 | exit: aged-corner timing model | within 5 ps or 2% of the block | SS_aged and FF: 22 of 22 figures within tolerance each | make check-timing-model |
 | exit: library scripts | handed over | flow/age_liberty.py, run by `make libs`, named in doc/integration.rst | |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 18 and 104, section 9 of the specification) | signoff mutants |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 18 and 106, section 9 of the specification) | signoff mutants |
 | coverage | 90% of lines and branches | passes (100% of lines, 99.3% of branches) | signoff coverage |
 
 ## Open
@@ -126,7 +126,7 @@ NUM_CORES=8`), and its figures are in runs/29_release_signoff.rst.
   retry could not read the pin. With the retry mended, the trial's route ended after one retry (2,817 s) and
   read setup +8.7 ps, hold +14.8 ps and 0 slew pins after one flavour swap, in the ECO's own view; no signoff
   run was made on it (runs/26_incremental_eco_patches.rst). Attempts: runs 19, 24 and 26.
-- tests/formal/run_mutant104.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL.
+- tests/formal/run_mutant106.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL.
 - The second hold repair of the clock tree stage applies the fast-corner derate at SS_aged too, which is
   pessimistic. HOLD_SLACK_MARGIN after global route has no derate pass.
 - The ECO's second repair works on placement estimates of every net, which read hold more pessimistically
