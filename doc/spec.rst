@@ -672,7 +672,7 @@ verdicts of every case were also recomputed with the testbench's own law
 functions (tb/aqm_tb_law.sv) in a standalone Verilator run, without a
 mismatch. The RTL passes every case in the testbench's vectors runs.
 
-The mutant draw follows the RTL. On the RTL of commit RTLCOMMIT two mutants
+The mutant draw follows the RTL. On the RTL of commit e502c5f two mutants
 survive the top-level testbench, 18 and 106 (make bench at that commit).
 
 Mutant 18 holds rec_e2[13] at 1 on the carry-one input of the rec_e3 select
@@ -718,7 +718,7 @@ set. The testbench has a case for each (same_queue and set_conflict).
 9.1 RTL freeze
 --------------
 
-The RTL in rtl/ is frozen as of commit RTLCOMMIT, the last commit that
+The RTL in rtl/ is frozen as of commit e502c5f, the last commit that
 changed it. Its reason is three faults, each shown by a testbench case that
 fails on the RTL before it and passes at PEB_DEPTH 14 and 32.
 

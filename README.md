@@ -18,8 +18,11 @@ for the chip are in doc/integration.rst.
 
 ## Status
 
-The RTL is frozen as of commit 044f926 (specification section 9.1). Release 1.0 (run 29, commit 90bd019) is
-the hand-off and is signed off by the signoff command. Release 1.1 is not signed off.
+The RTL is frozen as of commit e502c5f (specification section 9.1), which mends three faults shown by tests
+at the ports: a retry after a queue leaves dropping, parking after the fill of a queue at the lookup rate, and
+AHB-Lite transfers taken during a fabric reset of the block alone. No layout of that RTL has been made. Every
+layout figure below comes from the RTL of 044f926. Release 1.0 (run 29, commit 90bd019) is the hand-off and
+is signed off by the signoff command. Release 1.1 is not signed off.
 
 Run 31 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit c598abb with an empty
 build folder (4 h 30 min on 8 threads, runs/31_release_signoff.rst), followed by the release run
