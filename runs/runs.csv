@@ -78,3 +78,5 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 34,b1821b4 trunk session with M2 guards over covered pins on run 31's input,trunk route (3 routes),,,,,,0 (router),,34_trunk_pin_guard_pass.rst
 35,5b0d580 then 2500de6 (PEB 14),detailed route (stopped in the trunk short repair),,,,,,0 (router),,35_signoff_attempt_route_repair.rst
 36,1664307 trunk short repair on run 31's route,detailed route (one trunk net again),,,,,,0 (router),,36_trunk_short_session.rst
+37,63c4689 (PEB 14),detailed route (extracted),,+7.9,,+1.9 (ECO view),0,0 (router),,37_signoff_short_hold_repairs.rst
+37,63c4689 (PEB 14),ECO and sign-off (extracted),66708,+6.0,0.00,+1.2 (FF),,1 corner spacing (M4),31437,37_signoff_short_hold_repairs.rst
