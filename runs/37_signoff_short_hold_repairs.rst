@@ -132,8 +132,12 @@ none for run 31's short. The signoff command checks with every wire ROUTED.
 The repair session looks for overlapping shapes only. A trial of the search
 that widened each trunk shape by the layer's minimum spacing (24 nm on M4)
 found nothing on this database: the two shapes as read from the wires lie
-104 nm apart in x and 24 nm in y. Which of M4's end-of-line, keep-out or
-corner rules the marker stands for was not worked out.
+104 nm apart in x and 24 nm in y. The marker box of the tile report,
+x 119.692 to 119.728 um and y 117.816 to 117.840 um, puts the facing edges
+36 nm apart in x, under the corner spacing of 40 nm that M4's
+LEF58_CORNERSPACING asks. The shapes that the repair reads from the wire
+paths therefore end short of the drawn metal (segment end extensions or
+patches), so the search can miss a conflict of either kind.
 
 6 Before and after
 ------------------

@@ -89,8 +89,9 @@ checks in runs/37_own_checks.txt), on the RTL of 044f926. Release 1.0 is rebuilt
   clknet_0_u_miss.u_event_buffer.g_entry[8].entry_clock and the signal net net34118 (routing). The detailed
   router does not report markers against a FIXED wire (run 31's short was of the same kind), and the repair
   session after each detailed route looks for overlapping shapes only. Widened by the layer's minimum
-  spacing, the search found nothing on run 37's database. Which M4 rule the marker stands for has not been
-  worked out.
+  spacing, the search found nothing on run 37's database: the marker puts the facing edges 36 nm apart
+  (corner spacing 40 nm), where the shapes that the repair reads from the wire paths lie 104 nm apart, so
+  those shapes end short of the drawn metal.
 - Clock nets above the leaves carry metal below M6 away from their pins: 305 of 412 in run 29, 245 of 410 in
   runs 31 and 37. Attempts: run 13 (layer range), run 18 (trunk routed and fixed ahead of the signals), run 28 (rail
   strips, router held to M6 and M7), run 30 (M2 to M5 obstructed outside the 0.5 um pin windows in the trunk
