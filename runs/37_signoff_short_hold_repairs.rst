@@ -136,8 +136,10 @@ found nothing on this database: the two shapes as read from the wires lie
 x 119.692 to 119.728 um and y 117.816 to 117.840 um, puts the facing edges
 36 nm apart in x, under the corner spacing of 40 nm that M4's
 LEF58_CORNERSPACING asks. The shapes that the repair reads from the wire
-paths therefore end short of the drawn metal (segment end extensions or
-patches), so the search can miss a conflict of either kind.
+paths therefore end short of the drawn metal, so the search can miss a
+conflict of either kind. The wire of net34118 holds RECT patches, which
+dbWireDecoder shows and the path iterator does not return. Reading them
+from Tcl was not finished (getRect takes reference arguments).
 
 6 Before and after
 ------------------
