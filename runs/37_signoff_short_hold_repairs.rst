@@ -98,7 +98,10 @@ The failures:
     fail pending/hold/func/FF: nothing fails under the pending row sapodilla_aqm:slack:hold/func/FF: remove the row
 
 The same line stands for hold in shift and capture. signoff/pending now
-holds only the corner-spacing row and routing-layers.
+holds only the corner-spacing row and routing-layers. With it, ``signoff
+run signoff/sapodilla_aqm.toml --only routing,lvs,slack`` on the same
+build gives routing OPEN on that row (5 of 6 items pass) and lvs (7 of 7)
+and slack (72 of 72) PASS. No full sign-off run was made with it.
 
 3 Own checks
 ------------

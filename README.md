@@ -30,7 +30,8 @@ followed by the release run (`signoff run signoff/sapodilla_aqm.toml --release`)
 SIGNOFF FAIL on one routing marker: a corner spacing on M4 between the FIXED trunk net
 clknet_0_u_miss.u_event_buffer.g_entry[8].entry_clock and the signal net net34118, which the detailed router
 did not report. The release run passes 26 checks, lock and record (21 of 21 items) among them. The marker
-now stands in signoff/pending. No release is signed off against it.
+now stands in signoff/pending. With it, routing, lvs and slack on the same build read OPEN, PASS and PASS
+(`signoff run --only routing,lvs,slack`), which is not a sign-off. No release is signed off against it.
 
 The two faults of run 31 are gone. The repair session after the route stage's detailed route
 (flow/trunk_shorts_route.tcl) found the short between _03836_ and the trunk net clock_balance_net_2239146
