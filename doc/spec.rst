@@ -348,8 +348,8 @@ is discarded, which happens only after a core reset.
 
 A lookup whose queue has an active MSHR that is not retiring parks in the
 pending-event buffer, behind the queue's earlier events, while the fill has
-not returned. Parking accepts the event, and a lookup is retried only when no
-entry is free.
+not returned. Parking accepts the event, and a lookup that must park is
+retried only when no entry is free.
 
 One replay issues on each odd edge. It is the oldest pending-event entry whose
 MSHR is filled and which is the oldest entry of its queue. Its context is the
