@@ -108,9 +108,8 @@ checks in runs/37_own_checks.txt), on the RTL of 044f926. Release 1.0 is rebuilt
   retry could not read the pin. With the retry mended, the trial's route ended after one retry (2,817 s) and
   read setup +8.7 ps, hold +14.8 ps and 0 slew pins after one flavour swap, in the ECO's own view; no signoff
   run was made on it (runs/26_incremental_eco_patches.rst). Attempts: runs 19, 24 and 26.
-- tests/formal/run_mutant106.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL.
-  That result is from the RTL of 044f926, where the script was named after mutant 104; aqm_counters.sv has
-  not changed since, and the script has not been run again.
+- tests/formal/run_mutant106.sh ends undecided on its last step (the guard proofs pass), so it reports FAIL
+  (run on e502c5f, 5 min 41 s; the same result as on the RTL of 044f926, where it was mutant 104).
 - The second hold repair of the clock tree stage applies the fast-corner derate at SS_aged too, which is
   pessimistic. HOLD_SLACK_MARGIN after global route has no derate pass.
 - The ECO's second repair works on placement estimates of every net, which read hold more pessimistically
