@@ -241,8 +241,10 @@ module aqm_ahb #(
     end
 
     // The asynchronously cleared reset selects the reset response, so no
-    // transfer completes OKAY on the edge after reset assertion.
-    assign hreadyout = reset_n ? ready_q : reset_error_second_q;
+    // transfer completes OKAY on the edge after reset assertion. The first
+    // ERROR cycle holds hreadyout low even when the second flop was set in the
+    // same cycle, which only a power-up state can do.
+    assign hreadyout = reset_n ? ready_q : (reset_error_second_q & !reset_error_first_q);
 
     // -------------------------------------------------------------------------
     // Read data and request data

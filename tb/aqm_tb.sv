@@ -2469,6 +2469,47 @@ module aqm_tb;
     u_ahb.random_attributes = random_attributes;
   endtask
 
+  // At power-up every flop of the block starts in any state. hresetn is low for
+  // the block alone from the start, the master is out of reset, and the
+  // default slave holds hready high, so a read of ID completes its address
+  // phase at the first hclk edge. It must end with both ERROR cycles: hresp
+  // high with hreadyout low after the first edge, both high after the second.
+  // The runs from random and all-ones starts give the power-up states.
+  task automatic take_at_power_up();
+    int          id;
+    int          result;
+    logic [31:0] data;
+
+    u_ahb.shared_bus        = 1;
+    u_ahb.shared_reset      = 0;
+    u_ahb.other_percent     = 0;
+    u_ahb.gap_percent       = 0;
+    u_ahb.random_attributes = 0;
+    #0.2;
+    if (hclk !== 1'b0 || hresetn !== 1'b0)
+      fail("bench: the power-up transfer is not driven ahead of the first hclk edge");
+    id = u_ahb.post(1, 2'd2, 0, ADDRESS_ID, 3'd2, 3'd0, '0);
+    u_ahb.drive_at_start();
+    @(posedge hclk);
+    #(hclk_period * 0.5);
+    if (!u_ahb.started_at.exists(id))
+      fail("bench: the power-up transfer did not complete its address phase at the first hclk edge");
+    else if (hresp !== 1'b1 || hreadyout !== 1'b0)
+      fail($sformatf("read of ID taken at the first hclk edge of a power-up fabric reset: hresp %b and hreadyout %b after that edge, expected 1 and 0",
+                     hresp, hreadyout));
+    @(posedge hclk);
+    #(hclk_period * 0.5);
+    if (hresp !== 1'b1 || hreadyout !== 1'b1)
+      fail($sformatf("read of ID taken at the first hclk edge of a power-up fabric reset: hresp %b and hreadyout %b after the second edge, expected 1 and 1",
+                     hresp, hreadyout));
+    wait_transfer(id, "read of ID taken at power-up", data, result);
+    if (result != RESPONSE_ERROR || data_phase_edges(id) != 2)
+      fail($sformatf("read of ID taken at the first hclk edge of a power-up fabric reset ends with response %0d after %0d edges, expected ERROR after 2",
+                     result, data_phase_edges(id)));
+    u_ahb.forget(id);
+    u_ahb.shared_reset = 1;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Fabric reset alone
   // ---------------------------------------------------------------------------
@@ -2484,6 +2525,7 @@ module aqm_tb;
     int          functions [$];
     policy_t     values [$];
 
+    take_at_power_up();
     start_block(1);
     check_register_map();
     u_ahb.other_percent     = 20;

@@ -200,6 +200,18 @@ module aqm_tb_ahb_master (
     end
   end
 
+  // Drives the next queued transfer at once, ahead of the bus cycle, so that
+  // its address phase is sampled by the first hclk edge of the run.
+  function automatic void drive_at_start();
+    if (address_valid || requests.size() == 0) begin
+      fail("no queued transfer to drive at the start");
+      return;
+    end
+    address_phase = requests.pop_front();
+    address_valid = 1;
+    drive_address();
+  endfunction
+
   function automatic void drive_address();
     hsel      = address_phase.to_block;
     haddr     = address_phase.address;
