@@ -369,11 +369,17 @@ module aqm_tb;
   end
 
   // In a fabric reset hreadyout may rise only for the second cycle of an
-  // ERROR response.
-  bit error_first_cycle = 0;
+  // ERROR response. At power-up hreadyout and hresp are not defined before
+  // the third hclk edge with hresetn low (Interface document, section 5), so
+  // this check starts at the fourth edge.
+  bit          error_first_cycle = 0;
+  int unsigned hclk_edges        = 0;
 
   always @(posedge hclk) begin
-    if (checks_armed && hresetn !== 1'b1 && hreadyout !== 1'b0 && !(hresp === 1'b1 && error_first_cycle))
+    if (hclk_edges < 4)
+      hclk_edges++;
+    if (checks_armed && hclk_edges >= 4 && hresetn !== 1'b1 && hreadyout !== 1'b0 &&
+        !(hresp === 1'b1 && error_first_cycle))
       fail($sformatf("hreadyout high while hresetn is low (hresp %b), outside the second cycle of an ERROR response",
                      hresp));
     error_first_cycle = hresp === 1'b1 && hreadyout === 1'b0;
