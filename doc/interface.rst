@@ -233,8 +233,11 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A reset pulse must last at least one cycle of
 its clock, and both clocks must run during reset. The clk period must not
 exceed the hclk period. evt_ready and cm_rsp_ready fall as soon as rst_n
-falls, and hreadyout falls as soon as hresetn falls, so no transfer completes
-at the next edge. vrd_valid and cm_req_valid are registers that clear at the
+falls, and hreadyout falls as soon as hresetn falls unless an ERROR response
+is in its second cycle, so no transfer completes at the next edge apart from
+that response. At power-up, hreadyout and hresp are not defined before the
+third hclk edge with hresetn low, apart from the response to a transfer that
+addresses the block (section 5.2). vrd_valid and cm_req_valid are registers that clear at the
 first clk edge after rst_n falls, so a verdict or a request that is already on
 the port can still be transferred at that edge. It is then a correct verdict
 of an accepted event, or a correct request.

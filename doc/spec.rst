@@ -548,7 +548,9 @@ synchronized reset, so the first access after release is captured and served
 with wait states. While hresetn is low, three flops without reset give the
 two-cycle ERROR response to a transfer taken, or in progress, during the
 reset. They follow the ports and settle within three edges, so no power-up
-state can start an access.
+state can start an access. hreadyout is low while the first of them is set,
+so the response to a transfer taken at any edge of the reset has both cycles
+from any power-up state.
 
 8 Floorplan
 ===========
@@ -718,9 +720,17 @@ set. The testbench has a case for each (same_queue and set_conflict).
 9.1 RTL freeze
 --------------
 
-The RTL in rtl/ is frozen as of commit e502c5f, the last commit that
-changed it. Its reason is three faults, each shown by a testbench case that
-fails on the RTL before it and passes at PEB_DEPTH 14 and 32.
+The RTL in rtl/ is frozen as of commit 6fcd039, the last commit that
+changed it. Its reason is a fault shown by a testbench case (fabric_reset):
+a read taken at the first hclk edge of a power-up reset of the block alone
+ended with ERROR without its first cycle on some power-up states, since
+hreadyout followed the second of the reset-response flops alone and both
+could be set in the same cycle. hreadyout now also needs the first flop
+clear (section 7.3). The case fails on the RTL before it from the all-ones
+start and from random starts, and passes on 6fcd039.
+
+The commit before, e502c5f, mended three faults, each shown by a testbench
+case that fails on the RTL before it and passes at PEB_DEPTH 14 and 32.
 
 * An op on a pending line that had left dropping was retried although it
   could not enter dropping. The next hit of the queue took 7 edges, and the
@@ -733,7 +743,7 @@ fails on the RTL before it and passes at PEB_DEPTH 14 and 32.
   without its effect (fabric_reset). It now ends with ERROR (Interface
   document, section 5.2).
 
-The commit before, 044f926, restructured the Newton step for the setup
+Commit 044f926 restructured the Newton step for the setup
 report of the sign-off of run 13, which missed by 52.1 ps on 32 rec_e3
 endpoints of stage E3 (Run 13: make signoff from an empty build folder,
 section 4). Any later change to rtl/ must name its reason, which is a
