@@ -177,7 +177,10 @@ if {[info exists ::env(SCAN_PORTS_FREE)]} {
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
     # A static test port never changes while an output is sampled.
     set_false_path -from [get_ports {scan_en test_mode}] -to [all_outputs]
-    # hresetn reaches hreadyout only through the test-mode reset bypass, whose
-    # modes run at 10 ns.
-    set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
+    # hresetn reaches hreadyout and hresp only through the test-mode reset
+    # bypass of aqm_reset_sync (reset_n follows hresetn while test_mode is
+    # high), whose modes run at 10 ns. With test_mode low, reset_n comes from
+    # the synchronizer's second flop, and the sign-off's func mode holds
+    # test_mode at 0.
+    set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
 }
