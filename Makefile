@@ -234,7 +234,7 @@ do-eco-slew:
 	cp $(RESULTS_ECO)/5_route.sdc $(RESULTS_SLEW)/5_route.sdc
 	env ECO_SLEW_INPUT=$(RESULTS_ECO)/5_route.odb ECO_SLEW_SPEF=$(RESULTS_ECO)/5_route_extracted.spef \
 	  ECO_SLEW_GUIDES=$(RESULTS_ECO)/5_route.guide ECO_SLEW_OUTPUT=$(RESULTS_SLEW)/5_route.odb \
-	  ECO_SLEW_DRC=$(REPORTS)/eco_slew_route_drc.rpt FUNC_SDC=$(SDC_FILE) SCAN_PORTS_FREE=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=17 \
+	  ECO_SLEW_DRC=$(REPORTS)/eco_slew_route_drc.rpt ECO_SLEW_MARGIN=5 FUNC_SDC=$(SDC_FILE) SCAN_PORTS_FREE=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=17 \
 	  SS_AGED_LIB_FILES="$(AGED_LIBS) $(MACRO_LIBS)" FF_LIB_FILES="$(KIT_FF_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) flow/eco_slew.tcl
 	$(ORFS_ROUTE) FLOW_VARIANT=eco_slew do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -8,8 +8,9 @@
 # loads stayed at 107.0 and 101.2 ps against 100 ps at SS_aged. This session
 # reads the ECO's routed database with its extracted parasitics and gives
 # the driver of each such pin the smallest larger drive of the same cell and
-# flavour that brings the pin under the limit on those parasitics, with the
-# setup and hold guards of eco_vt.tcl. The larger cell is legalized with
+# flavour that brings the pin ECO_SLEW_MARGIN ps under the limit on those
+# parasitics, with the setup and hold guards of eco_vt.tcl. The margin
+# covers the new wires of the resized cell, which move its pins. The larger cell is legalized with
 # every other cell locked, and the nets of each resized cell lose their
 # wires and are routed again by the detailed router, along their guides and
 # a box of guides over their pins, as in trunk_shorts.tcl.
@@ -18,7 +19,7 @@
 #   ECO_SLEW_GUIDES  the guides of its detailed route
 #   ECO_SLEW_OUTPUT  the database written
 #   ECO_SLEW_DRC     the router's marker report
-foreach name {ECO_SLEW_INPUT ECO_SLEW_SPEF ECO_SLEW_GUIDES ECO_SLEW_OUTPUT ECO_SLEW_DRC FUNC_SDC
+foreach name {ECO_SLEW_INPUT ECO_SLEW_SPEF ECO_SLEW_GUIDES ECO_SLEW_OUTPUT ECO_SLEW_DRC ECO_SLEW_MARGIN FUNC_SDC
               SS_AGED_LIB_FILES FF_LIB_FILES ECO_VT_MARGIN ECO_VT_HOLD} {
     if {![info exists ::env($name)]} { error "eco_slew: $name is not set" }
 }
@@ -138,7 +139,7 @@ dict for {pin_name limit} [slew_violators] {
         set slew_after [pin_slew $pin_name]
         set setup_after [worst_slack -max]
         set hold_after [output_hold $inst]
-        if {$slew_after <= $limit && $setup_after >= min($setup_before, $margin) \
+        if {$slew_after <= $limit - $::env(ECO_SLEW_MARGIN) && $setup_after >= min($setup_before, $margin) \
                 && ($hold_after >= $hold_floor || $hold_after >= $hold_before)} {
             dict set resized [$inst getName] [list $from $to]
             puts [format "eco_slew: %s %s -> %s for %s, slew %.1f -> %.1f ps, setup WNS %.1f -> %.1f ps, hold at its output %.1f -> %.1f ps" \
