@@ -80,3 +80,7 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 36,1664307 trunk short repair on run 31's route,detailed route (one trunk net again),,,,,,0 (router),,36_trunk_short_session.rst
 37,63c4689 (PEB 14),detailed route (extracted),,+7.9,,+1.9 (ECO view),0,0 (router),,37_signoff_short_hold_repairs.rst
 37,63c4689 (PEB 14),ECO and sign-off (extracted),66708,+6.0,0.00,+1.2 (FF),,1 corner spacing (M4),31437,37_signoff_short_hold_repairs.rst
+38,e676825 (PEB 14; RTL of 6fcd039; 14 threads),clock tree,,+17.6,,+4.1 (FF with derate),,,,38_signoff_power_up_mend.rst
+38,e676825 (PEB 14; RTL of 6fcd039; 14 threads),global route,,+20.0,,,0,,,38_signoff_power_up_mend.rst
+38,e676825 (PEB 14; RTL of 6fcd039; 14 threads),ECO and sign-off (extracted),67336,+5.3,0.00,+6.4 (FF),,0 (2 slew pins over),31324,38_signoff_power_up_mend.rst
+38,76d99dc eco-slew on the same build,eco-slew and sign-off (extracted),67336,+5.3,0.00,+6.4 (FF),,0,31324,38_signoff_power_up_mend.rst
