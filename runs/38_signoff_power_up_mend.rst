@@ -4,14 +4,14 @@ Run 38: make signoff of the RTL of 6fcd039, with a driver sizing ECO for two sle
 Run 38 is ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` in a fresh
 clone of commit e676825 with an empty build folder, on the RTL of 6fcd039
 (specification section 9.1). It started at 11:51 UTC and pins 14 threads
-(runs 31 and 37 pinned 8). Beside it ran make bench, a CI run on 5 cores
-and the release run (section 4).
+(runs 31 and 37 pinned 8). Beside it ran a CI run on 5 cores (12:24 to
+12:50 UTC) and, after its ECO, the release runs (section 4).
 
 Three earlier starts in fresh clones were stopped, and nothing of them is
 used:
 
-* 11:05 at 347710a, stopped within a minute: the RTL of that commit lacked
-  the mend of 6fcd039;
+* 11:05 at 347710a, stopped within a minute, before the mend of 6fcd039
+  was made;
 * 11:09 at 6fcd039, stopped after 10 min when the testbench's fabric reset
   check was found to judge hreadyout before the third hclk edge of a
   power-up reset (7fadd3e);
@@ -28,7 +28,8 @@ which adds the eco-slew stage and changes no input of an earlier stage, and
 same build (section 3). make rebuilt only eco-slew and what follows it.
 
 Result: SIGNOFF PASS in the sign-off of make signoff at 76d99dc (28 checks)
-and in the release run (29 checks, record 21 of 21). The first sign-off, on
+and in the release run (29 checks, record 21 of 21 against run 38's
+figures). The first sign-off, on
 the ECO's database, failed on two slew pins of one net. The own checks pass
 apart from routing-layers (236 of 432 trunk nets).
 
@@ -170,13 +171,21 @@ utilization, 51,323 cells at synthesis and 67,336 placed, clock skew
 
 ``signoff run signoff/sapodilla_aqm.toml --release -D
 results=build/flow/orfs/results/asap7/sapodilla_aqm/eco_slew --out
-build/signoff-release-slew`` on the run's build, 15:51 to about 16:10 UTC:
-SIGNOFF PASS. 29 checks pass, lock 2 of 2 and record 21 of 21 among them,
-and frozen, antenna, rebuilt, levels and faults do not apply.
+build/signoff-release-38`` on the run's build, 16:26 to 16:43 UTC, after
+make signoff had written runs/signoff.csv: SIGNOFF PASS. 29 checks pass,
+lock 2 of 2 and record 21 of 21 among them (each figure against the value
+that run 38 recorded), and frozen, antenna, rebuilt, levels and faults do
+not apply.
 
-The same command on the ECO's database (results=.../eco, 15:02 to 15:21
-UTC, before eco-slew) gave SIGNOFF FAIL with 27 checks passing: electrical
-on the two slew pins, and routing on the stale corner-spacing row.
+Two earlier release runs on the same build are not the release reading:
+
+* on eco/6_final.odb, 15:02 to 15:21 UTC, before eco-slew: SIGNOFF FAIL with
+  27 checks passing; electrical on the two slew pins, and routing on the
+  stale corner-spacing row;
+* on eco_slew/6_final.odb, 15:51 to 16:06 UTC (--out
+  build/signoff-release-slew), beside the second make signoff: SIGNOFF PASS
+  with 29 checks, but its record check read the runs/signoff.csv of run 37,
+  since run 38's figures were written at 16:11.
 
 5 Own checks
 ------------

@@ -30,9 +30,12 @@ and on the corner-spacing row that run 37 left in signoff/pending. The clone was
 two nets are routed again) and changes no input of an earlier stage, and `make signoff` was run again on the
 same build. The sign-off inside it gives SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt, levels,
 faults and record do not apply. The release run (`signoff run signoff/sapodilla_aqm.toml --release -D
-results=build/flow/orfs/results/asap7/sapodilla_aqm/eco_slew --out build/signoff-release`) on that build gives
-SIGNOFF PASS: 29 checks pass, lock 2 of 2 and record 21 of 21 among them. signoff/pending holds no row of the
-signoff command. Release 1.1 is the final database of the variant eco_slew of run 38.
+results=build/flow/orfs/results/asap7/sapodilla_aqm/eco_slew --out build/signoff-release-38`) on that build, after
+the record was written, gives SIGNOFF PASS: 29 checks pass, lock 2 of 2 and record 21 of 21 (against run 38's
+figures) among them. signoff/pending holds no row of the
+signoff command. Release 1.1 is the final database of the variant eco_slew of run 38. `make signoff NUM_CORES=14`
+at 76d99dc builds it from an empty build folder; run 38 built the stages up to the ECO at e676825, whose inputs
+to those stages are the same, and no run from an empty folder at 76d99dc was made.
 
 Of the exit criteria, the clk skew is met: make clock-tree reads 38.9 ps at SS_aged and 24.6 ps at FF against 58.8 ps. Hold at FF
 with the clock derate is met: make hold-ff reads +6.4 ps in func, shift and capture. The clock trunk rule is not met: make
