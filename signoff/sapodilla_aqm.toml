@@ -86,6 +86,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
+# The RTL ties the scan outputs low until the flow stitches the chains, so
+# this bench runs on the RTL alone and not on the netlists.
+[[extra_bench]]
+top      = "aqm_scan_tie_tb"
+files    = ["tests/scan/scan_tie_tb.sv"]
+plusargs = ["+seed=1"]
+
 # =============================================================================
 # Crossings
 # =============================================================================
