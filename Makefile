@@ -303,9 +303,9 @@ slvt-share:
 # the command fails, so that every miss of the run is reported. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
 FINAL      := $(RESULTS_SLEW)
-OWN_CHECKS := reset-xcheck slvt-share hold-ff routing-layers clock-tree scan-sim
+OWN_CHECKS := reset-xcheck slvt-share hold-ff routing-layers clock-tree clock-slew scan-sim
 FINAL_ARGS := SLVT_DB=$(FINAL)/6_final.odb HOLD_DB=$(FINAL)/6_final.odb ROUTED_DB=$(FINAL)/6_final.odb \
-              CLOCK_DB=$(FINAL)/6_final.odb SCAN_NETLIST=$(FINAL)/6_final.v VIEWS_ODB=$(FINAL)/6_final.odb
+              CLOCK_DB=$(FINAL)/6_final.odb CLOCK_SLEW_DB=$(FINAL)/6_final.odb SCAN_NETLIST=$(FINAL)/6_final.v VIEWS_ODB=$(FINAL)/6_final.odb
 
 .PHONY: signoff own-checks
 signoff: eco-slew
