@@ -896,7 +896,9 @@ Quantity          Limit             Reason
 Skew, clk         58.8 ps           5% of the period, at SS_aged and at FF
 Skew, hclk        125 ps            5% of the period, at SS_aged and at FF
 Insertion delay   400 ps            At SS_aged, on both clocks
-Clock transition  75 ps             Specification limit, checked by the constraints
+Clock transition  75 ps             Specification limit, on every cell pin of the
+                                    clock networks in every mode and corner (make
+                                    clock-slew)
 ================  ================  ===============================================
 
 Port registers take their budgets from the mean clock arrival, so insertion
@@ -904,6 +906,18 @@ delay does not enter the port budgets. It enters every internal path through
 the 5% derate on the unshared part of the launch and capture branches, which
 at 400 ps costs at most 40 ps. Skew within 5% of the period keeps the hold
 repair near the estimate of section 10.1.
+
+Each clock port drives one BUFx12 placed 4 um inside its pin, and that
+buffer drives the roots of the trees. The SDC drives every input with a BUFx4,
+which cannot drive the wire from the north edge to roots that the tree
+builder places at the centre of their trees. clkbuf_0_clk stood 106 um from
+the clk pin, and its input saw 82.2 ps at SS_aged in run 38. The tree builder sizes its nets against the
+100 ps data limit, so the clock tree stage then raises to BUFx12 the driver
+of any clock pin above 60 ps in its estimate, and gives the loads still over
+that figure a BUFx12 of their own halfway between the driver and their
+centre. The 15 ps between the estimate's target and the limit is left for
+the routed wires of the leaf nets, which are slower than the M6 and M7 wire
+of the estimate.
 
 An SRAM clock pin can be driven by a leaf buffer of its own. Hung on the net
 above the leaves, the SRAM is clocked a buffer early, and its pin and wire

@@ -6,6 +6,28 @@
 set block [ord::get_db_block]
 
 # =============================================================================
+# Clock port buffers
+# =============================================================================
+# The SDC drives each input with a BUFx4, and the tree builder hangs its root
+# buffers on the port net where their trees begin. In run 38 the clk port net
+# reached clkbuf_0_clk 106 um from the pin, and that pin saw 82.2 ps at
+# SS_aged against the clock limit of 75 ps. Each clock port now drives one
+# buffer 4 um inside its pin, which drives the roots.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk hclk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                       [expr {double([$box yMin]) / $dbu - 4.0}]]
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location $location -buffer_name clock_port -net_name clock_port_net]
+    set output [get_pins -of_objects $buffer -filter "direction==output"]
+    [sta::sta_to_db_net [get_nets -of_objects $output]] setSigType CLOCK
+    puts [format "post_cts: %s drives %s at (%.1f, %.1f) um" $port [get_full_name $buffer] {*}$location]
+}
+detailed_placement
+
+# =============================================================================
 # Leaf buffers next to their registers
 # =============================================================================
 # The tree builder puts its buffers on the points of an H-tree and moves those
@@ -19,7 +41,6 @@ set block [ord::get_db_block]
 # 20 um away moves, with the dummy loads of its net, to the centre of its
 # registers, where that centre is clear of the SRAMs and their halo, and the
 # moves are legalised before any arrival is measured.
-set dbu [$block getDbUnitsPerMicron]
 # The rows stand 2 um clear of the SRAMs (MACRO_ROWS_HALO_X in config.mk,
 # which ORFS clears before this stage).
 set halo_dbu [expr {round(2.0 * $dbu)}]
@@ -436,6 +457,80 @@ if {$best_skew ne ""} {
 }
 puts [format "post_cts: rec_e3 skew buffers on %d leaf nets, worst setup slack into or out of rec_e3 (ps) %s, %s" \
     [dict size $skew_groups] [join $trials {, }] [expr {$best_skew eq "" ? "none kept" : "$best_skew kept"}]]
+
+# =============================================================================
+# Clock transition
+# =============================================================================
+# The tree builder sizes its nets for the design's 100 ps, and a leaf that
+# gathers far-apart clock gates (clknet_leaf_11_clk, 101 um wide) gave a gate
+# 84 ps at SS_aged in run 38. A clock pin above 60 ps in this estimate, which
+# leaves room for the routed wire, first gets its driver raised to BUFx12.
+# Where that is not enough, its loads over the target take a BUFx12 of their
+# own halfway between the driver and their centre.
+set clock_slew_target 60.0
+set largest_buffer BUFx12_ASAP7_75t_L
+
+proc clock_pins_over {target} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $target} { dict lappend over [$net getName] [list $iterm $slew] }
+        }
+    }
+    return $over
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set over [clock_pins_over $clock_slew_target]
+    if {![dict size $over]} break
+    dict for {name loads} $over {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+        if {$driver eq "NULL"} {
+            error [format "post_cts: %s, driven by a port, has a clock pin at %.1f ps" $name $worst]
+        }
+        set driver_inst [$driver getInst]
+        set master [[$driver_inst getMaster] getName]
+        if {[string match BUF* $master] && $master ne $largest_buffer} {
+            replace_cell [get_cells [$driver_inst getName]] $largest_buffer
+            puts [format "post_cts: pass %d, %s %.1f ps, %s from %s to %s" $pass $name $worst \
+                [$driver_inst getName] $master $largest_buffer]
+            continue
+        }
+        lassign [$driver_inst getLocation] dx dy
+        set sx 0.0
+        set sy 0.0
+        foreach load $loads {
+            lassign [[[lindex $load 0] getInst] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set location [list [expr {($sx / [llength $loads] + $dx) / 2 / $dbu}] \
+                           [expr {($sy / [llength $loads] + $dy) / 2 / $dbu}]]
+        set pins [lmap load $loads {
+            set iterm [lindex $load 0]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set buffer [insert_buffer -buffer_cell $largest_buffer -load_pins $pins -location $location \
+            -buffer_name clock_slew -net_name clock_slew_net]
+        set output [get_pins -of_objects $buffer -filter "direction==output"]
+        [sta::sta_to_db_net [get_nets -of_objects $output]] setSigType CLOCK
+        puts [format "post_cts: pass %d, %s %.1f ps, %d loads on %s at (%.1f, %.1f) um" $pass $name $worst \
+            [llength $pins] [get_full_name $buffer] {*}$location]
+    }
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+}
+set over [clock_pins_over $clock_slew_target]
+if {[dict size $over]} {
+    error "post_cts: clock nets over $clock_slew_target ps after three passes: [dict keys $over]"
+}
 
 puts "post_cts: WNS [format %.1f [worst_slack -max]] ps before repair"
 
