@@ -674,6 +674,16 @@ verdicts of every case were also recomputed with the testbench's own law
 functions (tb/aqm_tb_law.sv) in a standalone Verilator run, without a
 mismatch. The RTL passes every case in the testbench's vectors runs.
 
+The RTL ties scan_out low until the layout flow stitches the chains. The
+testbench also runs on the netlist after scan insertion, where scan_out
+carries the ends of the chains, so it does not judge that port. A second
+bench of the RTL top, aqm_scan_tie_tb (tests/scan/scan_tie_tb.sv), checks
+that scan_out is low at every clk and hclk edge, first in functional mode
+and then in test mode with scan_en and scan_in random. The sign-off runs it
+with coverage and mutants, and not on netlists. With
+tests/cases/scan_out_tied_high.sed, which ties scan_out to 8'd1, it fails at
+the first clk edge (tests/scan/run_scan_tie.sh).
+
 The mutant draw follows the RTL. On the RTL of commit e502c5f two mutants
 survive the top-level testbench, 18 and 106 (make bench at that commit).
 
