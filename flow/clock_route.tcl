@@ -23,7 +23,18 @@ if {$trunk_step} {
     foreach library $::env(LIB_FILES) {
         read_liberty $library
     }
-    read_sdc $trunk_sdc
+    # Only the clock definitions are read. The port budgets and exceptions
+    # name registers that the scratch block below removes, and the timer
+    # then crashed in the router's extra iterations (run 39, a reference pin
+    # of the port budgets, SIGSEGV in enqueueRefPinInputDelays).
+    set channel [open $trunk_sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock) } $line]} {
+            eval $line
+        }
+    }
+    close $channel
+    if {![llength [all_clocks]]} { utl::error FLW 934 "clock_route: no clock in $trunk_sdc" }
 }
 source [file join [file dirname $this_script] global_route.tcl]
 set block [ord::get_db_block]
