@@ -96,8 +96,9 @@ proc clock_network {port_name} {
             set master [get_property $cell ref_name]
             if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
                 foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    # the tree builder's dummy loads drive no net
                     set next [get_nets -quiet -of_objects $output]
-                    if {$next ne ""} { lappend pending $next }
+                    if {$next ne "" && $next ne "NULL"} { lappend pending $next }
                 }
             } else {
                 incr sinks
