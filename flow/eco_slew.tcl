@@ -158,7 +158,7 @@ summary sized
 if {![dict size $resized]} {
     puts "eco_slew: no cell resized"
     write_db $::env(ECO_SLEW_OUTPUT)
-    return
+    exit
 }
 
 # Legalization: fillers out, every cell but the resized ones locked.
