@@ -921,7 +921,8 @@ Each clock port drives one BUFx12 placed 4 um inside its pin, and that
 buffer drives the roots of the trees. The SDC drives every input with a BUFx4,
 which cannot drive the wire from the north edge to roots that the tree
 builder places at the centre of their trees. clkbuf_0_clk stood 106 um from
-the clk pin, and its input saw 82.2 ps at SS_aged in run 38. The tree builder sizes its nets against the
+the clk pin, and a rebuild of commit 964f4ed read 82.15 ps at its input at
+SS_aged. The tree builder sizes its nets against the
 100 ps data limit, so the clock tree stage then raises to BUFx12 the driver
 of any clock pin above 60 ps in its estimate, and gives the loads still over
 that figure a BUFx12 of their own halfway between the driver and their

@@ -9,10 +9,11 @@ set block [ord::get_db_block]
 # Clock port buffers
 # =============================================================================
 # The SDC drives each input with a BUFx4, and the tree builder hangs its root
-# buffers on the port net where their trees begin. In run 38 the clk port net
-# reached clkbuf_0_clk 106 um from the pin, and that pin saw 82.2 ps at
-# SS_aged against the clock limit of 75 ps. Each clock port now drives one
-# buffer 4 um inside its pin, which drives the roots.
+# buffers on the port net where their trees begin. The clk port net reached
+# clkbuf_0_clk 106 um from the pin, and a rebuild of commit 964f4ed read
+# 82.15 ps at its input at SS_aged, against the clock limit of 75 ps. Each
+# clock port drives one buffer 4 um inside its pin instead, which drives the
+# roots.
 set dbu [$block getDbUnitsPerMicron]
 foreach port {clk hclk} {
     set bterm [$block findBTerm $port]
@@ -463,10 +464,10 @@ puts [format "post_cts: rec_e3 skew buffers on %d leaf nets, worst setup slack i
 # =============================================================================
 # The tree builder sizes its nets for the design's 100 ps, and a leaf that
 # gathers far-apart clock gates (clknet_leaf_11_clk, 101 um wide) gave a gate
-# 84 ps at SS_aged in run 38. A clock pin above 60 ps in this estimate, which
-# leaves room for the routed wire, first gets its driver raised to BUFx12.
-# Where that is not enough, its loads over the target take a BUFx12 of their
-# own halfway between the driver and their centre.
+# 83.97 ps at SS_aged in the same rebuild. A clock pin above 60 ps in this
+# estimate, which leaves room for the routed wire, first gets its driver
+# raised to BUFx12. Where that is not enough, its loads over the target take
+# a BUFx12 of their own halfway between the driver and their centre.
 set clock_slew_target 60.0
 set largest_buffer BUFx12_ASAP7_75t_L
 
