@@ -84,3 +84,7 @@ run,commit,stage,cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
 38,e676825 (PEB 14; RTL of 6fcd039; 14 threads),global route,,+20.0,,,0,,,38_signoff_power_up_mend.rst
 38,e676825 (PEB 14; RTL of 6fcd039; 14 threads),ECO and sign-off (extracted),67336,+5.3,0.00,+6.4 (FF),,0 (2 slew pins over),31324,38_signoff_power_up_mend.rst
 38,76d99dc eco-slew on the same build,eco-slew and sign-off (extracted),67336,+5.3,0.00,+6.4 (FF),,0,31324,38_signoff_power_up_mend.rst
+39,964f4ed (PEB 14; RTL of 6fcd039; 14 threads),clock tree (the tree of run 38 read for clock pin slew),,+17.6,,,,,,39_clock_port_buffers.rst
+39,c13ed1a clock port buffers and clock slew repair,clock tree,,+20.1,,+14.5,,,,39_clock_port_buffers.rst
+39,1b54aa0 trunk session reads the clocks alone,global route,,+20.3,,,0,,,39_clock_port_buffers.rst
+39,1b54aa0,ECO and sign-off of eco/6_final.odb (extracted),67220,+6.4,0.00,+2.8 (FF),,0,31324,39_clock_port_buffers.rst

@@ -37,6 +37,19 @@ signoff command. Release 1.1 is the final database of the variant eco_slew of ru
 at 76d99dc builds it from an empty build folder; run 38 built the stages up to the ECO at e676825, whose inputs
 to those stages are the same, and no run from an empty folder at 76d99dc was made.
 
+Run 39 lays out the same RTL with clock port buffers and a clock transition repair in the clock tree stage
+(runs/39_clock_port_buffers.rst), because clock pins were over the specification's 75 ps on clocks, which the
+signoff command does not apply (Known issues). It is `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from the
+clock tree stage at c13ed1a and from global route at 1b54aa0, on the earlier stages of a fresh clone of
+964f4ed whose inputs are the same. make clock-slew passes on its route-stage database, with 54.9 ps at most
+at SS_aged, and on the ECO's database (eco/6_final.odb) with 54.9 ps on clk and 47.9 ps on hclk. The sign-off of
+that database gives SIGNOFF PASS with 29 checks (record 21 of 21 against run 38's figures): setup +6.4 ps
+at SS_aged, hold +2.8 ps at FF, worst data slew 98.99 ps. The eco-slew stage had no pin to size, and after
+its stop on a top-level return was mended (2b1e65a), make signoff ran again from that stage; its sign-off of
+eco_slew/6_final.odb gives SIGNOFF PASS with 28 checks and the same figures. Run 39 is not a release, and the
+figures table below stays that of release 1.1. Commit f0dce46 changes comments of flow/post_cts.tcl only,
+so make signoff after it rebuilds the stages from the clock tree on with the commands of run 39.
+
 Of the exit criteria, the clk skew is met: make clock-tree reads 38.9 ps at SS_aged and 24.6 ps at FF against 58.8 ps. Hold at FF
 with the clock derate is met: make hold-ff reads +6.4 ps in func, shift and capture. The clock trunk rule is not met: make
 routing-layers finds 236 of 432 trunk nets with metal below M6 away from their pins (245 of 410 in run 37, 305
@@ -52,7 +65,8 @@ in runs/38_own_checks.txt), on the RTL of 6fcd039. Release 1.0 is rebuilt from c
 | setup, other corners and modes | met | func TT +252.4 ps, FF +309.7 ps (output ports counted); shift and capture +6.99 ns or more | signoff slack |
 | hold, every mode and corner | met | +40.5 ps SS_aged, +22.3 ps TT, +6.4 ps FF (u_miss.response_data[123] to u_miss.g_mshr[12].line_q[123]) | signoff slack |
 | exit: hold at FF with 3% clock derate | met in every mode | met: +6.4 ps in func, shift and capture | make hold-ff |
-| slew | 100 ps data, 75 ps clock | met in every mode and corner (worst 99.8 ps, _68771_/A1) | signoff electrical |
+| slew, data | 100 ps | met in every mode and corner (worst 99.8 ps, _68771_/A1) | signoff electrical |
+| slew, clock pins | 75 ps | **not met** in run 38 (two pins, 83.97 and 82.15 ps, Known issues); run 39: 54.9 ps at SS_aged, 43.7 ps at TT, 42.0 ps at FF on its route-stage database and 54.9 ps, 44.0 ps and 42.2 ps on the ECO's | make clock-slew |
 | clock transition | 60 ps at TT | passes (29.9 ps) | signoff clocks |
 | cycles per verdict (workload) | at most 2.0 | 2.0 at one miss in 9.13 events (PEB_DEPTH 14); bursts 2.218 (no goal) | signoff bench |
 | hit latency | at most 6 cycles | 6 | signoff bench |
@@ -117,10 +131,34 @@ in runs/38_own_checks.txt), on the RTL of 6fcd039. Release 1.0 is rebuilt from c
   (368 in run 37); whether fewer would do was not tried.
 - Run 38 pinned 14 threads, runs 31 and 37 pinned 8. Its figures repeat at 14 threads; at 8 the detailed
   routes differ.
+- The clock transition repair of the clock tree stage works on the stage's estimate with a target of
+  60 ps, 15 ps under the limit. Only run 39 has been read against the routed figure (54.9 ps at most).
+- The route stage's detailed router of run 39 went back and forth between 1 and 7 markers from its 20th
+  iteration, on _03817_ against the FIXED trunk wire of u_miss.g_mshr[0].field_clock on M2, and ended at
+  0 after 58 iterations (1 h 14 min). The trunk repair then routed that trunk net again, as in run 38.
 - doc/integration.rst gives the clock and port figures of runs 13 to 29. The views of run 38 were built and
   read back (views-check passes), but the notes were not brought to its figures.
 - The event FIFO unit test failed from commit 2d594d0 until its model was brought to the specification
   (runs/15a_event_fifo_unit_test.rst).
+
+## Known issues
+
+The signoff command reads clock pins against the 100 ps data limit and not against the SDC's 75 ps on
+clock paths, so the following misses pass it. make clock-slew reads every cell pin of the clock networks
+against 75 ps in each mode and corner, and stands in for that part of the electrical check (specification
+section 10.7). Each miss is named as the sign-off names its item.
+
+- Release 1.1 (run 38): sapodilla_aqm:electrical:slew/func/SS_aged,
+  sapodilla_aqm:electrical:slew/shift/SS_aged and sapodilla_aqm:electrical:slew/capture/SS_aged. Two clock
+  pins are over 75 ps in each of the three modes, u_miss.u_request_queue.u_data_gate.u_cell/CLK at
+  83.97 ps and clkbuf_0_clk/A at 82.15 ps, in a reading of a rebuild of commit 964f4ed against the SDC's
+  clock limit. make clock-slew did not exist when release 1.1 was built, and its final database was not
+  read by it.
+- Release 1.0 (run 29) was never read against the 75 ps clock limit, so whether it has such pins is not
+  known.
+- The clock tree stage since c13ed1a gives each clock port a BUFx12 and repairs clock pins over 60 ps in
+  its estimate. In run 39 the two pins read 46.1 ps (clkbuf_0_clk/A) and 30.6 ps (u_data_gate/CLK) at
+  SS_aged on the ECO's database, and make clock-slew passes in every mode and corner (54.9 ps at most).
 
 ## Release 1.0
 
@@ -243,11 +281,13 @@ also needs rumur (Debian package `rumur`).
 | `make eco` | scripted repair of the routed database (slew, repeater chains on long outputs, setup by sizing, hold, then slew and hold again on placement estimates of the legalized cells, and hold once more with the fast-corner clock derate), routing of every signal net along its guide (ECO_ROUTE=incremental routes only the changed nets), flavour swaps where setup is under 5 ps and on drivers of pins over the slew limit, fill and GDS |
 | `make eco-slew` | driver sizing for pins that the ECO left over the slew limit, with the driver's nets routed again, fill and GDS (variant eco_slew, which make signoff signs off) |
 | `make signoff` | every stage up to eco-slew, the hand-off views, `signoff run` on its final database, the own checks and `make views-check`; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
-| `make own-checks` | reset-xcheck, slvt-share, hold-ff, routing-layers, clock-tree and scan-sim |
+| `make own-checks` | reset-xcheck, slvt-share, hold-ff, routing-layers, clock-tree, clock-slew and scan-sim |
+| `make clock-slew` | every cell pin of the clock networks against 75 ps, in func, shift and capture at SS_aged, TT and FF (CLOCK_SLEW_DB) |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS_aged and FF, netlists, SPEF and the SDC of each mode |
 | `make views-check` | read-back of every view (check-abstract, check-gds, check-timing-model) |
 | `make picture` | the layout picture of the final database (variant eco_slew) |
 | `sh tests/formal/run_mutant18.sh` | induction proof that mutant 18 changes no used value |
+| `bash tests/scan/run_scan_tie.sh [EDIT]` | the scan output tie bench (aqm_scan_tie_tb) on the RTL, or on a copy of the top edited by a sed file such as tests/cases/scan_out_tied_high.sed, with which it must fail |
 
 Every bad input of the own checks is in tests/cases, and its header says how it is applied.
 
