@@ -39,15 +39,17 @@ to those stages are the same, and no run from an empty folder at 76d99dc was mad
 
 Run 39 lays out the same RTL with clock port buffers and a clock transition repair in the clock tree stage
 (runs/39_clock_port_buffers.rst), because clock pins were over the specification's 75 ps on clocks, which the
-signoff command does not apply (Known issues). It is `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from the
-clock tree stage at c13ed1a and from global route at 1b54aa0, on the earlier stages of a fresh clone of
-964f4ed whose inputs are the same. make clock-slew passes on its route-stage database, with 54.9 ps at most
+signoff command does not apply (Known issues). Its clock tree stage ran on the files of c13ed1a, over the
+earlier stages of a fresh clone of 964f4ed whose inputs are the same, and `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` ran from global route at 1b54aa0 and from eco-slew at 2b1e65a. make clock-slew passes on its route-stage database, with 54.9 ps at most
 at SS_aged, and on the ECO's database (eco/6_final.odb) with 54.9 ps on clk and 47.9 ps on hclk. The sign-off of
 that database gives SIGNOFF PASS with 29 checks (record 21 of 21 against run 38's figures): setup +6.4 ps
 at SS_aged, hold +2.8 ps at FF, worst data slew 98.99 ps. The eco-slew stage had no pin to size, and after
 its stop on a top-level return was mended (2b1e65a), make signoff ran again from that stage; its sign-off of
 eco_slew/6_final.odb gives SIGNOFF PASS with 28 checks and the same figures. Run 39 is not a release, and the
-figures table below stays that of release 1.1. Commit f0dce46 changes comments of flow/post_cts.tcl only,
+figures table below stays that of release 1.1. Its own checks (runs/39_own_checks.txt) read hold-ff +2.8 ps in
+func and +1.6 ps in shift and capture, clk skew 41.8 ps at SS_aged and 24.3 ps at FF, and routing-layers
+242 of 435; reset-xcheck, slvt-share, clock-slew, scan-sim and views-check pass. Commit f0dce46 changes comments of flow/post_cts.tcl only,
 so make signoff after it rebuilds the stages from the clock tree on with the commands of run 39.
 
 Of the exit criteria, the clk skew is met: make clock-tree reads 38.9 ps at SS_aged and 24.6 ps at FF against 58.8 ps. Hold at FF
